@@ -1,0 +1,140 @@
+Inverell-RJA Design Review
+==========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, each working concrete cases through it. A second
+reading of the plan added cases 12 to 14. Each finding below holds for the
+plan as first written. The table gives the failing case, its severity, the
+fix now in the specification and the run that covers it.
+
+1 Findings
+----------
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With 37 entries queued, ``rst_fabric_n`` alone zeroes the write
+       pointer, so the compute side sees 412 entries and dispatches stale
+       observations; ``rst_core_n`` alone re-dispatches finished ones. The
+       Gray pointer also jumps in several bits at once.
+     - high
+     - Each reset reaches the other domain through a synchronizer, and
+       either reset holds both pointers, both pointer synchronizers, the
+       dispatcher and both sides of the handshake. Compute-side accesses get
+       ERROR during a compute reset (interface section 6).
+     - Testbench runs ``reset_fabric`` and ``reset_core``
+   * - 2
+     - A two-stage synchronizer on HRESETn releases the slave two cycles
+       after the bridge, so the first two transfers are answered by
+       registers still in reset and are lost.
+     - high
+     - ``rst_fabric_n`` drives the fabric domain directly and is timed for
+       recovery and removal. Only its copy into ``clk_core`` is synchronized.
+     - Runs ``reset_fabric`` and ``reset_both`` (access in the first cycle
+       after release); recovery and removal in sign-off timing
+   * - 3
+     - Cut after the compressor tree, multiplier stage 1 takes 7.4 to
+       8.6 ns and stages 2 and 3 fall under the 60% floor.
+     - high
+     - One dependent step is cut into three stages by delay, each with a
+       worst slow-corner path of 4.6 to 6.0 ns (specification section 3).
+     - Stage report on the routed design; trial-synthesis timing
+   * - 4
+     - A Huber inlier has weight 1.0, which saturates to 0xFFFF, so with one
+       shared flag almost every result is flagged.
+     - high
+     - The weight has its own flag, and 0xFFFF with that flag stands for 1.0
+       (specification section 6.5).
+     - Run ``formats`` (Huber and Cauchy inliers and outliers near the
+       threshold, a saturating Jacobian)
+   * - 5
+     - At four multipliers the next observation's pose words overwrite the
+       rotation that the current one still reads for its landmark block.
+     - medium
+     - One operand record for every observation in flight; the fetch holds
+       while none is free (specification section 3.4).
+     - Run ``workload``, beat by beat against the model
+   * - 6
+     - Three multipliers per lane give at most 62.5 observations per 1,000
+       cycles against the bar of 75.0.
+     - medium
+     - Trial synthesis chooses among 4, 5 and 6 multipliers.
+     - Figure ``obs_per_kcycle`` of run ``workload``
+   * - 7
+     - In an overflowing burst the high beat of a refused entry can find
+       space later and commit half an entry.
+     - medium
+     - Space is decided on the low beat only, and a high beat needs the held
+       flag (interface section 3.2).
+     - Run ``ahb`` (overflow inside a burst while the lanes drain)
+   * - 8
+     - With the output queue nearly full, both lanes finish in one cycle and
+       each sees room for its own two beats.
+     - medium
+     - Both accept signals come from one count of free room, and lane 1
+       yields on a tie.
+     - Run ``backpressure``
+   * - 9
+     - One enable register drives about 80 clock gates across the lane.
+     - medium
+     - The enable register is replicated, one copy per multiplier and unit.
+     - Fanout report on the routed design
+   * - 10
+     - The block-exponent stage and the table crossing are under 60% of the
+       period.
+     - medium
+     - Exponent and packing share one cycle. The table crossing is the one
+       stage with a written reason.
+     - Stage report
+   * - 11
+     - The outline sized from the final area starts near 50% utilization.
+     - medium
+     - The outline follows from the synthesized netlist with scan
+       flip-flops and the macros at 54%.
+     - Floorplan check script; die area fixed at RTL freeze
+   * - 12
+     - An asynchronous assertion of either reset clears handshake state
+       that drives a macro's write enable and address between clock edges,
+       so another table word can be overwritten; the cleared dispatcher and
+       the AHB response logic can go metastable.
+     - high
+     - The copy of each reset in the other domain asserts and releases
+       synchronously, and memory control pins come from registers that a
+       reset clears only at a clock edge of their own domain (interface
+       section 6.1).
+     - Runs ``reset_fabric`` and ``reset_core`` (table contents checked
+       after resets during table writes); sign-off crossing check
+   * - 13
+     - A compute reset between the two beats of an entry lets the high beat
+       commit an entry with an old low half.
+     - high
+     - The held flag is cleared by either reset, and a high beat without it
+       gets ERROR (interface section 3.2).
+     - Run ``reset_core`` (reset at every beat of a burst)
+   * - 14
+     - The plan left open whether ``rst_core_n`` clears the lanes and the
+       output queue. Kept, random state at power-up sends invented results
+       or holds room for ever.
+     - medium
+     - ``rst_core_n`` clears every lane, fetch, arbiter and queue control
+       register and discards results in flight; ``rst_fabric_n`` alone keeps
+       them (interface section 6.1).
+     - Runs ``reset_core`` and ``reset_both`` from a random start
+
+2 Checked and found sound
+-------------------------
+
+The macro areas and pin edges, the AHB and result pin counts against the edge
+spans, the SRAM capture timing at the slow corner, the cross-block table read
+within one cycle, the port budgets, the address map and table capacities, the
+beat packing, the latency sum, the AHB feed rate and the bank sharing in steady
+state were worked through and showed no fault.
