@@ -159,9 +159,10 @@ entries), usually INCR8, although any sequence of low and high beats is
 accepted. ``FIFO_STAT`` reports the free space as floor(free entries / 4),
 computed from the read pointer as synchronized into the fabric clock, so it
 can be lower than the true space but never higher. A host that writes a burst
-only when this figure is at least 1 never overflows. This is the scheme of the
-host bridge in the reference document on a PCI interface for an H.264/AVC
-encoder (section 3.2).
+only when this figure is at least 1 never overflows. This is the rule of the
+bitstream FIFO in An Implementation of a PCI Interface for H.264/AVC Encoder
+(section 3.2), whose master starts a burst of eight only while the free space
+exceeds one burst.
 
 Space is decided once per entry, on its low beat. The rules are these.
 
@@ -186,7 +187,7 @@ effect. A read in the FIFO window is answered with ERROR.
 ~~~~~~~~~~~~~~~~~~~~
 
 The dispatcher reads one entry for a lane a fixed lead before that lane's
-next observation starts (section 7 of the specification), provided that
+next observation starts (section 5 of the specification), provided that
 ``CTRL.run`` is 1, the FIFO is not empty as seen through the synchronized
 write pointer and the lane has a free operand record. Entries are read in the
 order written. Which lane computes an observation is not visible at the ports.
