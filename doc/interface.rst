@@ -71,7 +71,7 @@ acknowledge handshake and insert wait states (section 5.2).
 =======  ==============  ====  ========  ==============================================
 Offset   Name            Side  Access    Contents
 =======  ==============  ====  ========  ==============================================
-0x000    ``ID``          fab   RO        0x524A_0001
+0x000    ``ID``          fab   RO        0x524A_0001 (writes are ignored)
 0x004    ``CTRL``        core  RW        [0] ``run``: the dispatcher reads the FIFO
 0x008    ``FIFO_STAT``   fab   RO/W1C    [6:0] free space in whole bursts (0 to 64),
                                          [8] sticky overflow (write 1 to clear),

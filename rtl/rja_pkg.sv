@@ -28,7 +28,28 @@ package rja_pkg;
   localparam int CAM_CAUCHY   = 145;
   localparam int CAM_MINDEPTH = 146;
 
+  // Observation entry fields
+  localparam int OBS_LANDMARK = 32;
+  localparam int OBS_KEYFRAME = 41;
+  localparam int OBS_CAMERA   = 48;
+
+  // Observation FIFO
+  localparam int FIFO_DEPTH    = 256;
+  localparam int FIFO_PTR_BITS = 9;
+
+  // Table banks
+  localparam int BANKS          = 4;
+  localparam int BANK_POSE0     = 0;
+  localparam int BANK_POSE1     = 1;
+  localparam int BANK_LMK0      = 2;
+  localparam int BANK_LMK1      = 3;
+  localparam int POSE_WORDS     = 4;
+  localparam int HOST_WAIT_MAX  = 8;
+
   // Output queue
   localparam int QUEUE_BEATS = 8;
+
+  // Register map
+  localparam logic [31:0] RJA_ID = 32'h524A_0001;
 
 endpackage
