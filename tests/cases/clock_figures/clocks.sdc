@@ -1,0 +1,7 @@
+# ============================================================================
+# clocks.sdc
+# Both clocks of the netlist without a tree
+# ============================================================================
+
+create_clock -name clk_core   -period 7.5  [get_ports clk_core]
+create_clock -name clk_fabric -period 20.0 [get_ports clk_fabric]
