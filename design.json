@@ -68,7 +68,8 @@
     "data": [
       "tests/cases/workload",
       "tests/cases/formats",
-      "tests/cases/banks"
+      "tests/cases/banks",
+      "tests/cases/camera_write"
     ],
     "seconds": 40,
     "plusargs": [

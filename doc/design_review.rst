@@ -92,8 +92,9 @@ The findings are listed in the following table.
      - The block-exponent stage and the table crossing are under 60% of the
        period.
      - medium
-     - Exponent and packing share one cycle. The table crossing is the one
-       stage with a written reason.
+     - The exponent and the mantissas take one cycle each (about 5.0 ns
+       each at the slow corner, since one cycle cannot hold both). The table
+       crossing is the one stage with a written reason.
      - Stage report
    * - 11
      - The outline sized from the final area starts near 50% utilization.

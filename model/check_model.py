@@ -13,7 +13,14 @@ from fractions import Fraction
 import rja_model as model
 import generate_cases as cases
 
-CASE_NAMES = ("workload", "formats", "banks")
+CASE_NAMES = ("workload", "formats", "banks", "camera_write")
+
+# Table changed by each change of the camera_write case
+CHANGE_TABLES = {"camera": "cameras", "keyframe": "poses", "landmark": "landmarks"}
+
+# Fewest observations of the camera_write case that read each changed value,
+# and that read none
+CHANGE_READERS = 16
 
 # Residual error of the projection, in units of the focal length. X, Y and Z
 # are rounded to 2^-11 m, which moves x and y by up to 2^-11 (1 + |x| + |y|) / Z
@@ -60,16 +67,22 @@ def read_hex(path):
 
 def load_case(name):
     directory = os.path.join(cases.CASES_DIR, name)
-    files = {f: read_hex(os.path.join(directory, f + ".hex"))
-             for f in ("cameras", "poses", "landmarks", "obs", "expect", "count")}
+    names = ["cameras", "poses", "landmarks", "obs", "expect", "count"]
+    if name == "camera_write":
+        names += [table + "_new" for table in CHANGE_TABLES.values()]
+        names += ["expect_" + kind for kind in CHANGE_TABLES]
+    files = {f: read_hex(os.path.join(directory, f + ".hex")) for f in names}
     sizes = {"cameras": 6 * cases.CAMERAS, "poses": 4 * cases.KEYFRAMES,
              "landmarks": cases.LANDMARKS, "count": 1}
-    for f, size in sizes.items():
-        if len(files[f]) != size:
-            raise RuntimeError(f"{name}/{f}.hex: {len(files[f])} lines, {size} expected")
+    for table in CHANGE_TABLES.values():
+        sizes[table + "_new"] = sizes[table]
+    for f in files:
+        if f in sizes and len(files[f]) != sizes[f]:
+            raise RuntimeError(f"{name}/{f}.hex: {len(files[f])} lines, {sizes[f]} expected")
     count = files["count"][0]
-    if len(files["obs"]) != count or len(files["expect"]) != count:
-        raise RuntimeError(f"{name}: obs or expect does not hold {count} lines")
+    for f in files:
+        if (f == "obs" or f.startswith("expect")) and len(files[f]) != count:
+            raise RuntimeError(f"{name}/{f}.hex does not hold {count} lines")
     return files
 
 
@@ -366,6 +379,66 @@ def check_tie_traces(traces, failures):
     return ties
 
 
+def reads_change(kind, index, entry):
+    """Whether the observation reads table line index of the change's table."""
+    if kind == "camera":
+        return (entry >> 48) & 0x3 == index // 6
+    if kind == "keyframe":
+        return (entry >> 41) & 0x7F == index // 4
+    return (entry >> 32) & 0x1FF == index
+
+
+def check_changes(files, failures):
+    """One changed value per table, read by its own observations, each applied alone."""
+    keys = [entry >> 32 for entry in files["obs"]]
+    failures.check(len(set(keys)) == len(keys),
+                   "camera_write: two observations share landmark, keyframe and camera")
+    changed_lines = {}
+    for kind, table in CHANGE_TABLES.items():
+        lines = [i for i, (old, new) in enumerate(zip(files[table], files[table + "_new"]))
+                 if old != new]
+        if not failures.check(len(lines) == 1,
+                              f"camera_write: {table}_new.hex changes {len(lines)} lines"):
+            continue
+        line = changed_lines[kind] = lines[0]
+        if kind == "keyframe":
+            difference = files[table][line] ^ files[table + "_new"][line]
+            failures.check(bool(difference & 0xFFFFFFFF and difference >> 32),
+                           "camera_write: the keyframe word keeps one of its halves")
+
+        # Results with this change alone, recomputed and compared in floating point
+        changed = dict(files)
+        changed[table] = files[table + "_new"]
+        changed["expect"] = files["expect_" + kind]
+        traces = recompute(f"camera_write {kind}", changed, failures)
+        readers = [i for i, entry in enumerate(files["obs"]) if reads_change(kind, line, entry)]
+        failures.check(len(readers) >= CHANGE_READERS,
+                       f"camera_write: {len(readers)} observations read the {kind} change")
+        new_results = {i for i in range(len(keys))
+                       if files["expect_" + kind][i] != files["expect"][i]}
+        failures.check(new_results == set(readers),
+                       f"camera_write: the {kind} change gives {len(new_results - set(readers))} "
+                       f"other observations and {len(set(readers) - new_results)} of its "
+                       f"readers no new result")
+        compared, worst = compare_float(f"camera_write {kind}", changed, traces, failures, readers)
+        failures.check(compared == len(readers),
+                       f"camera_write: {len(readers) - compared} readers of the {kind} change "
+                       f"flagged")
+        print(f"  {kind:<9s} {table} line {line:3d}, {len(readers):3d} readers compared in "
+              f"floating point, worst residual {worst['residual_px']:.4f} px, "
+              f"Jacobian {worst['jacobian']:.2e}")
+
+    if len(changed_lines) == len(CHANGE_TABLES):
+        reads = [sum(reads_change(kind, line, entry) for kind, line in changed_lines.items())
+                 for entry in files["obs"]]
+        failures.check(max(reads) == 1,
+                       "camera_write: an observation reads more than one changed value")
+        fillers = [i for i, count in enumerate(reads) if count == 0]
+        failures.check(len(fillers) >= CHANGE_READERS,
+                       f"camera_write: only {len(fillers)} observations read no changed value")
+        print(f"  fillers   {len(fillers):3d} observations read no changed value")
+
+
 # ----------------------------------------------------------------------------
 # Perturbation
 # ----------------------------------------------------------------------------
@@ -412,7 +485,7 @@ def main():
         ties = check_tie_traces(traces[name], failures)
         print(f"{name}: {len(traces[name])} observations recomputed, {ties} ties in the trace")
 
-    for name in ("workload", "banks"):
+    for name in ("workload", "banks", "camera_write"):
         compared, worst = compare_float(name, loaded[name], traces[name], failures)
         failures.check(compared >= 0.9 * len(traces[name]),
                        f"{name}: only {compared} observations compared in floating point")
@@ -435,6 +508,9 @@ def main():
                                     failures, indices)
     print(f"  {compared} of the nominal, distortion and threshold groups compared in floating "
           f"point, worst residual {worst['residual_px']:.4f} px, Jacobian {worst['jacobian']:.2e}")
+
+    print("camera_write:")
+    check_changes(loaded["camera_write"], failures)
 
     if failures.messages:
         print(f"FAILED: {len(failures.messages)} checks")

@@ -4,6 +4,7 @@
 # Test vectors for the testbench from the reference model
 # ============================================================================
 
+import copy
 import math
 import os
 import random
@@ -25,8 +26,14 @@ SEED_SCENE = 11
 SEED_WORKLOAD = 12
 SEED_BANKS = 13
 SEED_FORMATS = 14
+SEED_CAMERA_WRITE = 15
 
 WORKLOAD_OBSERVATIONS = 1000
+
+# Observations of the camera_write case that read each changed value, and
+# fillers that read none
+CHANGE_READERS = 24
+CHANGE_FILLERS = 48
 
 # Narrowings that cannot saturate
 NEVER_SATURATE = {
@@ -97,6 +104,14 @@ class Camera:
         self.p1, self.p2 = raw["p1"] / 32768, raw["p2"] / 32768
         self.mindepth = raw["mindepth"] / 1024
 
+    def with_focal(self, scale):
+        """Copy with fx and fy scaled, FOCAL the only register changed."""
+        changed = copy.copy(self)
+        fx, fy = quantize(self.fx * scale, 4, 16, False), quantize(self.fy * scale, 4, 16, False)
+        changed.registers = (model.pack_fields([(fx, 16), (fy, 16)]),) + self.registers[1:]
+        changed.fx, changed.fy = fx / 16, fy / 16
+        return changed
+
     def project(self, camera_point):
         """Distorted pixel of a camera-frame point, None behind the camera."""
         X, Y, Z = camera_point
@@ -119,6 +134,10 @@ class Pose:
         self.words = model.pose_words(self.rotation, self.translation)
         self.R = [[v / 32768 for v in row] for row in self.rotation]
         self.t = [v / 1024 for v in self.translation]
+
+    def moved(self, offset):
+        """Same rotation with the translation moved by offset (m)."""
+        return Pose(self.R, [self.t[i] + offset[i] for i in range(3)])
 
     def to_camera(self, point):
         return [sum(self.R[i][j] * point[j] for j in range(3)) + self.t[i]
@@ -169,21 +188,30 @@ class Case:
                              self.landmark_word(landmark),
                              self.cameras[camera].registers)
 
+    def vector_lines(self):
+        """Lines of each vector file by name, and the traces of the observations."""
+        results = [self.evaluate(entry) for entry in self.entries]
+        lines = {
+            "cameras": [f"{r:08x}" for camera in self.cameras for r in camera.registers],
+            "poses": [f"{w:016x}" for k in range(KEYFRAMES) for w in self.pose_words(k)],
+            "landmarks": [f"{self.landmark_word(l):016x}" for l in range(LANDMARKS)],
+            "obs": [f"{entry:016x}" for entry in self.entries],
+            "expect": [f"{(beat1 << 192) | beat0:096x}" for beat0, beat1, _ in results],
+            "count": [f"{len(self.entries):08x}"],
+        }
+        return lines, [trace for _, _, trace in results]
+
     def write(self, directory):
         os.makedirs(directory, exist_ok=True)
-        results = [self.evaluate(entry) for entry in self.entries]
-        cameras = [f"{r:08x}" for camera in self.cameras for r in camera.registers]
-        poses = [f"{w:016x}" for k in range(KEYFRAMES) for w in self.pose_words(k)]
-        landmarks = [f"{self.landmark_word(l):016x}" for l in range(LANDMARKS)]
-        observations = [f"{entry:016x}" for entry in self.entries]
-        expect = [f"{(beat1 << 192) | beat0:096x}" for beat0, beat1, _ in results]
-        for filename, lines in (("cameras.hex", cameras), ("poses.hex", poses),
-                                ("landmarks.hex", landmarks), ("obs.hex", observations),
-                                ("expect.hex", expect),
-                                ("count.hex", [f"{len(self.entries):08x}"])):
-            with open(os.path.join(directory, filename), "w") as handle:
-                handle.write("\n".join([HEADER] + lines) + "\n")
-        return [trace for _, _, trace in results]
+        lines, traces = self.vector_lines()
+        for name in ("cameras", "poses", "landmarks", "obs", "expect", "count"):
+            write_hex(directory, name + ".hex", lines[name])
+        return traces
+
+
+def write_hex(directory, filename, lines):
+    with open(os.path.join(directory, filename), "w") as handle:
+        handle.write("\n".join([HEADER] + lines) + "\n")
 
 
 def print_flag_shares(name, traces):
@@ -713,11 +741,129 @@ def formats_case():
 
 
 # ----------------------------------------------------------------------------
+# Changed values of the camera_write case
+# ----------------------------------------------------------------------------
+
+CHANGE_KINDS = ("camera", "keyframe", "landmark")
+
+
+class ChangeCase(Case):
+    """Case with a new camera register, keyframe word and landmark word, each applied alone."""
+
+    def __init__(self, name):
+        super().__init__(name)
+        self.changes = {}
+
+    def changed(self, kind):
+        """Copy of the case with the change of one kind applied."""
+        table, index, value = self.changes[kind]
+        case = Case(self.name)
+        case.cameras = list(self.cameras)
+        case.poses = list(self.poses)
+        case.landmarks = list(self.landmarks)
+        case.entries = self.entries
+        getattr(case, table)[index] = value
+        return case
+
+    def write(self, directory):
+        traces = super().write(directory)
+        for kind in CHANGE_KINDS:
+            table = self.changes[kind][0]
+            lines, _ = self.changed(kind).vector_lines()
+            write_hex(directory, table + "_new.hex", lines[table])
+            write_hex(directory, f"expect_{kind}.hex", lines["expect"])
+        return traces
+
+
+def in_view(case, keyframe, landmark, camera):
+    cam = case.cameras[camera]
+    camera_point = case.poses[keyframe].to_camera(landmark_point(case.landmarks[landmark]))
+    pixel = cam.project(camera_point)
+    return (pixel is not None and camera_point[2] >= cam.mindepth
+            and 0 <= pixel[0] < IMAGE_WIDTH and 0 <= pixel[1] < IMAGE_HEIGHT)
+
+
+def add_readers(rng, case, count, keyframes, landmarks, cameras, accept_hidden, changed=None):
+    """Observations of distinct (keyframe, landmark, camera) from the numbers given.
+
+    With a changed case, each observation is in view with the change applied as well.
+    """
+    used = {entry >> 32 for entry in case.entries}
+    first = len(case.entries)
+    attempts = 0
+    while len(case.entries) < first + count:
+        attempts += 1
+        if attempts > 1000 * count:
+            raise RuntimeError(f"{case.name}: too few observations in view")
+        keyframe, landmark = rng.choice(keyframes), rng.choice(landmarks)
+        camera = rng.choice(cameras)
+        if model.entry_word(0, 0, landmark, keyframe, camera) >> 32 in used:
+            continue
+        if changed and not in_view(changed, keyframe, landmark, camera):
+            continue
+        pixel = measured_pixel(rng, case, keyframe, landmark, camera, accept_hidden)
+        if pixel:
+            entry = model.entry_word(*pixel, landmark, keyframe, camera)
+            case.entries.append(entry)
+            used.add(entry >> 32)
+    return first
+
+
+def camera_write_case():
+    """Readers of a new focal length, keyframe translation and landmark position, then fillers."""
+    case = ChangeCase("camera_write")
+    scene(case)
+    rng = random.Random(SEED_CAMERA_WRITE)
+
+    # A camera, a keyframe and a landmark near the scene centre
+    camera = rng.randrange(CAMERAS)
+    keyframe = rng.randrange(KEYFRAMES)
+    while True:
+        landmark = rng.randrange(LANDMARKS)
+        if sum(v * v for v in landmark_point(case.landmarks[landmark])) <= 1.5 ** 2:
+            break
+
+    # Focal length 2% longer, translation moved across the optical axis with the
+    # depth kept, landmark moved by 14 cm
+    point = landmark_point(case.landmarks[landmark])
+    case.changes = {
+        "camera": ("cameras", camera, case.cameras[camera].with_focal(1.02)),
+        "keyframe": ("poses", keyframe, case.poses[keyframe].moved((0.12, -0.09, 0.0))),
+        "landmark": ("landmarks", landmark, landmark_coordinates(
+            [v + o for v, o in zip(point, (0.1, -0.08, 0.06))])),
+    }
+
+    # Readers of each changed value alone, in view before and after the change
+    other_keyframes = [k for k in range(KEYFRAMES) if k != keyframe]
+    other_landmarks = [l for l in range(LANDMARKS) if l != landmark]
+    other_cameras = [c for c in range(CAMERAS) if c != camera]
+    readers = (("camera", other_keyframes, other_landmarks, [camera]),
+               ("keyframe", [keyframe], other_landmarks, other_cameras),
+               ("landmark", other_keyframes, [landmark], other_cameras))
+    for kind, keyframes, landmarks, cameras in readers:
+        first = add_readers(rng, case, CHANGE_READERS, keyframes, landmarks, cameras,
+                            0.0, case.changed(kind))
+        case.groups.append((kind, first, CHANGE_READERS))
+    first = add_readers(rng, case, CHANGE_FILLERS, other_keyframes, other_landmarks,
+                        other_cameras, 0.25)
+    case.groups.append(("fillers", first, CHANGE_FILLERS))
+
+    # Each change gives every one of its readers a new result and no other observation
+    base = [case.evaluate(entry)[:2] for entry in case.entries]
+    for kind, first, count in case.groups[:len(CHANGE_KINDS)]:
+        changed = case.changed(kind)
+        for index, entry in enumerate(case.entries):
+            if (changed.evaluate(entry)[:2] != base[index]) != (first <= index < first + count):
+                raise RuntimeError(f"camera_write: observation {index} under the {kind} change")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 def build_cases():
-    return [workload_case(), formats_case(), banks_case()]
+    return [workload_case(), formats_case(), banks_case(), camera_write_case()]
 
 
 def main():

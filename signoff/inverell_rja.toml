@@ -7,10 +7,14 @@ include = "signoff/inverell_rja.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+netlist = "build/flow/synth_m5/synth.v"
+
 [files]
-synth = "build/flow/synth_m5/synth.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+synth = "$netlist"
+def   = "$layout/6_final.def"
+gds   = "$layout/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -41,6 +45,32 @@ modes     = ["shift"]
 input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# Scan ports in functional mode, a fifth of the compute period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+# HRESETn is released on the fabric clock like the bus signals
+[[timing.port]]
+name      = "rst_fabric_n"
+modes     = ["func"]
+input_ns  = [0.0, 10.0]
+
+# Functional ports in shift keep a fifth of the 50 ns period
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -67,3 +97,50 @@ reason = "the chains are swapped in and stitched in layout, and functional mode 
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Gray pointers of the FIFO and the four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.req", "u_fifo_read.rptr_gray", "u_fifo_write.wptr_gray", "u_host_port.ack"]
+reason = "Gray-coded FIFO pointers and the levels of the four-phase handshake, each through two stages"
+
+# Raw resets into their synchronizers
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_reset_control.u_core_rst.stage", "u_reset_control.u_core_edge.stage", "u_reset_control.u_fabric_core.stage"]
+reason = "the compute reset enters its own synchronizer and the synchronous copies for both domains"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_fabric_n"]
+to     = ["u_reset_control.u_core_fabric.stage"]
+reason = "the fabric reset reaches the compute domain only through a synchronous copy"
+
+# Handshake words, held until the synchronized request or acknowledge
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.req_write", "u_ahb_slave.req_wdata", "u_ahb_slave.req_addr"]
+to     = ["u_host_port.host_write", "u_host_port.host_wdata", "u_host_port.addr"]
+reason = "the request word is stable from before the request rises until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_host_port.rsp_rdata"]
+to     = ["u_ahb_slave.hrdata", "u_ahb_slave.rbuf"]
+reason = "the read data is stable from before the acknowledge rises until the request falls"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and the slave has no use for SEQ"
