@@ -12,11 +12,9 @@ source [file join [file dirname [file normalize [info script]]] layout_session.t
 # Stage, and the pattern of its registers below u_lane0 or u_lane1. MULT
 # stands for the multiplier number. Hierarchy may read as '.' or '/'.
 set stage_table {
-  records            {u_fetch/g_field\[\d+\]/g_record\[\d+\]/data_q}
-  fetch              {u_fetch/(wait_dispatch_q|need_landmark_q|need_pose_q|keyframe_odd_q|landmark_odd_q|(g_depth\[\d+\]/)?(current|fill)_q|g_source\[\d+\]/g_drive/view_q)}
+  records            {u_fetch/(g_field\[\d+\]/g_record\[\d+\]/data_q|wait_dispatch_q|need_landmark_q|need_pose_q|keyframe_odd_q|landmark_odd_q|(g_depth\[\d+\]/)?(current|fill)_q|g_source\[\d+\]/g_drive/view_q)}
   mult.MULT.stage1   {g_mult\[MULT\]/(g_used/)?u_mult/partial_q}
   mult.MULT.stage2   {g_mult\[MULT\]/(g_used/)?u_mult/(product_q|low_mask_q|half_q|high_mask_q|shift_low_q|shift_high_q|rounding_q)}
-  mult.MULT.stage3   {g_mult\[MULT\]/(g_used/)?u_mult/accumulator_q}
   transform          {u_transform/u_store/}
   reciprocal         {u_reciprocal/u_store/}
   projection         {u_projection/u_store/}
@@ -24,6 +22,13 @@ set stage_table {
   jacobian           {u_jacobian/(u_store|u_flags)/}
   pack.exponent      {u_jacobian/u_pack/(pose_exponent_q|landmark_exponent_q|shift_q)}
   result             {u_jacobian/u_pack/beat[01]}
+}
+
+# Stages named by the registers that launch them. Stage 3 of a multiplier
+# ends at its accumulator and at every value register that it writes, which
+# sit in the units, so it is found from its product register instead.
+set launch_table {
+  mult.MULT.stage3   {g_mult\[MULT\]/(g_used/)?u_mult/product_q}
 }
 
 # Capture rows of the table macros. Their crossing into the operand record
@@ -50,6 +55,7 @@ set capture {}
 set launchers {}
 array set members {}
 array set unassigned {}
+array set launch_members {}
 set multipliers {}
 foreach cell [all_registers -cells] {
   set name [plain_name [get_full_name $cell]]
@@ -61,6 +67,13 @@ foreach cell [all_registers -cells] {
   if {![regexp {^u_lane([01])/(.*)$} $name -> lane rest]} continue
   if {[regexp {^g_mult\[(\d+)\]/} $rest -> mult] && $mult ni $multipliers} {
     lappend multipliers $mult
+  }
+  foreach {stage pattern} $launch_table {
+    set expression "^[string map {MULT (\\d+)} $pattern]"
+    if {[regexp $expression $rest -> number]} {
+      set stage [string map [list MULT $number] $stage]
+      lappend launch_members(lane$lane.$stage) $cell
+    }
   }
   set found 0
   foreach {stage pattern} $stage_table {
@@ -85,7 +98,7 @@ set expected [check_env CHECK_MULTIPLIERS [llength $multipliers]]
 # Stage names in table order
 set stages {}
 foreach lane {0 1} {
-  foreach {stage pattern} $stage_table {
+  foreach {stage pattern} [concat $stage_table $launch_table] {
     if {[string match *MULT* $stage]} {
       for {set mult 0} {$mult < $expected} {incr mult} {
         lappend stages lane$lane.[string map [list MULT $mult] $stage]
@@ -132,6 +145,16 @@ foreach group [lsort [array names unassigned]] {
 }
 set lines 0
 foreach stage $stages {
+  if {[info exists launch_members($stage)]} {
+    set paths [find_timing_paths -from $launch_members($stage) -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      puts $report "stage $stage none no path from [llength $launch_members($stage)] registers"
+    } else {
+      puts $report [path_line $stage [lindex $paths 0] floor [llength $launch_members($stage)]]
+    }
+    incr lines
+    continue
+  }
   if {![info exists members($stage)]} {
     puts $report "stage $stage none no registers match"
     incr lines
