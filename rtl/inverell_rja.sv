@@ -6,7 +6,7 @@
 module inverell_rja
   import rja_pkg::*;
 #(
-  parameter int LANE_MULTIPLIERS = 5
+  parameter int LANE_MULTIPLIERS = 4
 ) (
   // Clocks and resets
   input  logic                 clk_core,
