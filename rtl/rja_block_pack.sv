@@ -9,15 +9,16 @@ module rja_block_pack
 #(
   parameter int LANE_MULTIPLIERS = 4
 ) (
-  input  logic                    clk,
-  input  logic                    scan_en,
-  input  logic [1:0]              advance,
-  input  logic [PACK_STEPS-1:0]   pack_step,
-  input  logic [3:0]              bank_select [PACK_BANK],
-  input  logic [BUS_BITS-1:0]     bus [SOURCE_MAX],
-  input  logic [FLAG_CLASSES-1:0] flags,
-  output logic [BEAT_BITS-1:0]    beat0,
-  output logic [BEAT_BITS-1:0]    beat1
+  input  logic                          clk,
+  input  logic                          scan_en,
+  input  logic [1:0]                    advance,
+  input  logic [PACK_STEPS-1:0]         pack_step,
+  input  logic [SELECT_COPIES-1:0][2:0] entry_select [PACK_BANK],
+  input  logic [PACK_BANK-1:0]          landmark_shift,
+  input  logic [BUS_BITS-1:0]           bus [SOURCE_MAX],
+  input  logic [FLAG_CLASSES-1:0]       flags,
+  output logic [BEAT_BITS-1:0]          beat0,
+  output logic [BEAT_BITS-1:0]          beat1
 );
 
   localparam int V     = LANE_MULTIPLIERS - MULT_MIN;
@@ -131,8 +132,9 @@ module rja_block_pack
   // Mantissas: six shifters serve the two pose cycles and the landmark cycle
   // --------------------------------------------------------------------------
 
-  // Each shifter has its own copy of the cycle selects: bit 0 pose first
-  // half, bit 1 pose second half, bit 2 landmark block, bit 3 landmark shift.
+  // Each shifter has its own copies of the cycle selects, one for each part
+  // of the entry: bit 0 pose first half, bit 1 pose second half, bit 2
+  // landmark block. A landmark shift bit picks the shift of that block.
   logic               pose_first;
   logic               pose_second;
   logic               landmark_cycle;
@@ -154,10 +156,14 @@ module rja_block_pack
       logic               sticky;
       logic               round_up;
       logic signed [20:0] rounded;
-      entry = ({20{bank_select[k][0]}} & bus[pose_mant_src(V, k)][19:0])
-            | ({20{bank_select[k][1]}} & bus[pose_mant_src(V, k + BANK)][19:0])
-            | ({20{bank_select[k][2]}} & bus[land_mant_src(V, k)][19:0]);
-      if (bank_select[k][3]) begin
+      for (int b = 0; b < 20; b++) begin
+        logic [2:0] select;
+        select   = entry_select[k][b * SELECT_COPIES / 20];
+        entry[b] = (select[0] & bus[pose_mant_src(V, k)][b])
+                 | (select[1] & bus[pose_mant_src(V, k + BANK)][b])
+                 | (select[2] & bus[land_mant_src(V, k)][b]);
+      end
+      if (landmark_shift[k]) begin
         shift = shift_l_q[k];
       end else if (k < BANK / 2) begin
         shift = shift_h_q[k];

@@ -22,7 +22,8 @@ module rja_jacobian_unit
   input  logic                                   powers_flag,
   input  logic [FLAG_CLASSES-1:0]                boundary,
   input  logic [PACK_STEPS-1:0]                  pack_step,
-  input  logic [3:0]                             bank_select [PACK_BANK],
+  input  logic [SELECT_COPIES-1:0][2:0]          entry_select [PACK_BANK],
+  input  logic [PACK_BANK-1:0]                   landmark_shift,
   input  logic [BUS_BITS-1:0]                    bus [SOURCE_MAX],
   output logic [BUS_BITS-1:0]                    source [SOURCE_MAX],
   output logic [BEAT_BITS-1:0]                   beat0,
@@ -66,15 +67,16 @@ module rja_jacobian_unit
   rja_block_pack #(
     .LANE_MULTIPLIERS (LANE_MULTIPLIERS)
   ) u_pack (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .advance       (advance[1:0]),
-    .pack_step     (pack_step),
-    .bank_select   (bank_select),
-    .bus           (bus),
-    .flags         (flags),
-    .beat0         (beat0),
-    .beat1         (beat1)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .advance        (advance[1:0]),
+    .pack_step      (pack_step),
+    .entry_select   (entry_select),
+    .landmark_shift (landmark_shift),
+    .bus            (bus),
+    .flags          (flags),
+    .beat0          (beat0),
+    .beat1          (beat1)
   );
 
 endmodule

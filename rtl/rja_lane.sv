@@ -35,7 +35,7 @@ module rja_lane
 );
 
   localparam int V             = LANE_MULTIPLIERS - MULT_MIN;
-  localparam int UNIT_REPLICAS = 2;
+  localparam int UNIT_REPLICAS = 3;
 
   // --------------------------------------------------------------------------
   // Sequencer
@@ -44,11 +44,12 @@ module rja_lane
   logic [BUS_BITS-1:0] bus [SOURCE_MAX];
 
   logic                                   fill_ready;
+  logic [1:0]                             fetch_request;
   logic [LANE_MULTIPLIERS-1:0]            mult_advance;
-  logic [A_MAX-1:0]                       a_hot [LANE_MULTIPLIERS];
-  logic [B_MAX-1:0]                       b_hot [LANE_MULTIPLIERS];
+  logic [SELECT_COPIES-1:0][A_MAX-1:0]    a_hot [LANE_MULTIPLIERS];
+  logic [SELECT_COPIES-1:0][B_MAX-1:0]    b_hot [LANE_MULTIPLIERS];
   logic [LANE_MULTIPLIERS-1:0]            negate;
-  logic [ADD_MAX-1:0]                     add_hot [LANE_MULTIPLIERS];
+  logic [SELECT_COPIES-1:0][ADD_MAX-1:0]  add_hot [LANE_MULTIPLIERS];
   logic [ADD_COPIES-1:0]                  add_negate [LANE_MULTIPLIERS];
   logic [SHIFT_SRC_MAX-1:0]               shift_hot [LANE_MULTIPLIERS];
   logic [5:0]                             shift_const [LANE_MULTIPLIERS];
@@ -60,7 +61,8 @@ module rja_lane
   logic [VALUES-1:0]                      value_write;
   logic                                   powers_flag;
   logic [PACK_STEPS-1:0]                  pack_step;
-  logic [3:0]                             bank_select [PACK_BANK];
+  logic [SELECT_COPIES-1:0][2:0]          entry_select [PACK_BANK];
+  logic [PACK_BANK-1:0]                   landmark_shift;
   logic                                   fetch_advance;
   logic                                   fetch_boundary;
   logic [FLAG_CLASSES-1:0]                flag_boundary;
@@ -77,6 +79,7 @@ module rja_lane
     .present_source (bus[PRESENT_SRC[V]][0]),
     .res_accept     (res_accept),
     .fetch_want     (fetch_want),
+    .fetch_request  (fetch_request),
     .res_due        (res_due),
     .res_push       (res_push),
     .mult_advance   (mult_advance),
@@ -95,7 +98,8 @@ module rja_lane
     .value_write    (value_write),
     .powers_flag    (powers_flag),
     .pack_step      (pack_step),
-    .bank_select    (bank_select),
+    .entry_select   (entry_select),
+    .landmark_shift (landmark_shift),
     .fetch_advance  (fetch_advance),
     .fetch_boundary (fetch_boundary),
     .flag_boundary  (flag_boundary)
@@ -110,25 +114,25 @@ module rja_lane
   rja_lane_fetch #(
     .LANE_MULTIPLIERS (LANE_MULTIPLIERS)
   ) u_fetch (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .fetch_want   (fetch_want),
-    .advance      (fetch_advance),
-    .boundary     (fetch_boundary),
-    .fill_ready   (fill_ready),
-    .disp_valid   (disp_valid),
-    .disp_none    (disp_none),
-    .disp_obs     (disp_obs),
-    .disp_cam     (disp_cam),
-    .pose0_q      (pose0_q),
-    .pose1_q      (pose1_q),
-    .lmk0_q       (lmk0_q),
-    .lmk1_q       (lmk1_q),
-    .pose_q_valid (pose_q_valid),
-    .pose_q_word  (pose_q_word),
-    .lmk_q_valid  (lmk_q_valid),
-    .source       (record_source)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .fetch_request (fetch_request),
+    .advance       (fetch_advance),
+    .boundary      (fetch_boundary),
+    .fill_ready    (fill_ready),
+    .disp_valid    (disp_valid),
+    .disp_none     (disp_none),
+    .disp_obs      (disp_obs),
+    .disp_cam      (disp_cam),
+    .pose0_q       (pose0_q),
+    .pose1_q       (pose1_q),
+    .lmk0_q        (lmk0_q),
+    .lmk1_q        (lmk1_q),
+    .pose_q_valid  (pose_q_valid),
+    .pose_q_word   (pose_q_word),
+    .lmk_q_valid   (lmk_q_valid),
+    .source        (record_source)
   );
 
   // --------------------------------------------------------------------------
@@ -240,7 +244,8 @@ module rja_lane
     .powers_flag      (powers_flag),
     .boundary         (flag_boundary),
     .pack_step        (pack_step),
-    .bank_select      (bank_select),
+    .entry_select     (entry_select),
+    .landmark_shift   (landmark_shift),
     .bus              (bus),
     .source           (unit_source[UNIT_JACOBIAN]),
     .beat0            (res_beat0),

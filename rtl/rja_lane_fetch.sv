@@ -13,7 +13,7 @@ module rja_lane_fetch
   input  logic                 rst_n,
   input  logic                 scan_en,
 
-  input  logic                 fetch_want,
+  input  logic [1:0]           fetch_request,
   input  logic                 advance,
   input  logic                 boundary,
   output logic                 fill_ready,
@@ -38,7 +38,8 @@ module rja_lane_fetch
 
   localparam int V         = LANE_MULTIPLIERS - MULT_MIN;
   localparam int EVENTS    = 6;
-  localparam int SELECTORS = 8;
+  localparam int SELECTORS = 12;
+  localparam int VIEW_BITS = 12;
 
   // --------------------------------------------------------------------------
   // Fill state of the record of the next interval
@@ -53,7 +54,7 @@ module rja_lane_fetch
   logic [3:0] pose_strobe;
 
   assign pose_strobe     = {4{pose_q_valid}} & (4'b0001 << pose_q_word);
-  assign wait_dispatch_d = fetch_want | (wait_dispatch_q & ~disp_valid & ~disp_none);
+  assign wait_dispatch_d = fetch_request[0] | (wait_dispatch_q & ~disp_valid & ~disp_none);
   assign need_landmark_d = disp_valid | (need_landmark_q & ~lmk_q_valid);
   assign need_pose_d     = {4{disp_valid}} | (need_pose_q & ~pose_strobe);
   assign fill_ready      = ~wait_dispatch_d & ~need_landmark_d & ~|need_pose_d;
@@ -85,10 +86,10 @@ module rja_lane_fetch
   logic [59:0]          landmark_word;
 
   for (genvar i = 0; i < SELECTORS; i++) begin : g_select
-    localparam int LOW = i * WORD_BITS / SELECTORS;
-    localparam int LEN = WORD_BITS / SELECTORS;
-    localparam int LANDMARK_LOW = i * 64 / SELECTORS;
-    localparam int LANDMARK_LEN = (i == SELECTORS - 1) ? 60 - LANDMARK_LOW : 64 / SELECTORS;
+    localparam int LOW          = i * WORD_BITS / SELECTORS;
+    localparam int LEN          = (i + 1) * WORD_BITS / SELECTORS - LOW;
+    localparam int LANDMARK_LOW = i * 60 / SELECTORS;
+    localparam int LANDMARK_LEN = (i + 1) * 60 / SELECTORS - LANDMARK_LOW;
     assign pose_word[LOW +: LEN] = keyframe_odd_q[i] ? pose1_q[LOW +: LEN] : pose0_q[LOW +: LEN];
     assign landmark_word[LANDMARK_LOW +: LANDMARK_LEN] =
       landmark_odd_q[i] ? lmk1_q[LANDMARK_LOW +: LANDMARK_LEN] : lmk0_q[LANDMARK_LOW +: LANDMARK_LEN];
@@ -156,12 +157,16 @@ module rja_lane_fetch
   // --------------------------------------------------------------------------
 
   // The record of the next interval is fixed when the fetch is requested,
-  // because a late fill can still arrive after the interval boundary.
+  // because a late fill can still arrive after the interval boundary. The
+  // pointers have a reset, so their gate also opens while it is asserted.
+  logic pointer_enable;
   logic pointer_clk;
+
+  assign pointer_enable = (advance & boundary) | ~rst_n;
 
   rja_clock_gate u_gate_pointer (
     .clk         (clk),
-    .enable      (advance & boundary),
+    .enable      (pointer_enable),
     .test_enable (scan_en),
     .gated_clk   (pointer_clk)
   );
@@ -175,6 +180,8 @@ module rja_lane_fetch
   logic [DEPTH_MAX-1:0] current_q [DEPTH_MAX + 1];
   logic [DEPTH_MAX-1:0] fill_q [DEPTH_MAX + 1];
 
+  // Each fill pointer takes the request copy of its depth's parity; the wait
+  // state takes copy 0 and the presence bits copy 1.
   for (genvar k = 1; k <= DEPTH_MAX; k++) begin : g_depth
     always_ff @(posedge pointer_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -187,7 +194,7 @@ module rja_lane_fetch
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         fill_q[k] <= DEPTH_MAX'(1);
-      end else if (fetch_want) begin
+      end else if (fetch_request[k % 2]) begin
         fill_q[k] <= rotate(current_q[k], k);
       end
     end
@@ -245,7 +252,7 @@ module rja_lane_fetch
             data_q <= '0;
           end else if (fill_q[DEPTH][r] & disp_valid) begin
             data_q <= 1'b1;
-          end else if (fetch_want & (DEPTH == 1 || current_q[DEPTH][(r + DEPTH - 1) % DEPTH])) begin
+          end else if (fetch_request[1] & (DEPTH == 1 || current_q[DEPTH][(r + DEPTH - 1) % DEPTH])) begin
             data_q <= 1'b0;
           end
         end
@@ -264,7 +271,7 @@ module rja_lane_fetch
   end
 
   // --------------------------------------------------------------------------
-  // Field sources: one pointer copy per source picks the record of its frame
+  // Field sources: pointer copies per source pick the record of its frame
   // --------------------------------------------------------------------------
 
   for (genvar i = 0; i < SOURCE_MAX; i++) begin : g_source
@@ -275,17 +282,22 @@ module rja_lane_fetch
       localparam int BITS  = FIELD_BITS[FIELD];
       localparam int START = (DEPTH - FRAME % DEPTH) % DEPTH;
 
-      logic [DEPTH-1:0] view_q;
-      logic [BITS-1:0]  picked;
+      // Each pointer copy steers up to VIEW_BITS bits of the field
+      localparam int VIEWS = (BITS + VIEW_BITS - 1) / VIEW_BITS;
+
+      logic [VIEWS-1:0][DEPTH-1:0] view_q;
+      logic [BITS-1:0]             picked;
 
       if (DEPTH == 1) begin : g_single
-        assign view_q = 1'b1;
+        assign view_q = '1;
       end else begin : g_rotate
         always_ff @(posedge pointer_clk or negedge rst_n) begin
           if (!rst_n) begin
-            view_q <= DEPTH'(1) << START;
+            view_q <= {VIEWS{DEPTH'(1) << START}};
           end else begin
-            view_q <= {view_q[DEPTH-2:0], view_q[DEPTH-1]};
+            for (int c = 0; c < VIEWS; c++) begin
+              view_q[c] <= {view_q[c][DEPTH-2:0], view_q[c][DEPTH-1]};
+            end
           end
         end
       end
@@ -293,7 +305,9 @@ module rja_lane_fetch
       always_comb begin
         picked = '0;
         for (int r = 0; r < DEPTH; r++) begin
-          picked = picked | ({BITS{view_q[r]}} & record_q[FIELD][r][BITS-1:0]);
+          for (int b = 0; b < BITS; b++) begin
+            picked[b] = picked[b] | (view_q[b * VIEWS / BITS][r] & record_q[FIELD][r][b]);
+          end
         end
       end
 

@@ -19,14 +19,15 @@ module rja_lane_sequencer
   input  logic                                   present_source,
   input  logic                                   res_accept,
   output logic                                   fetch_want,
+  output logic [1:0]                             fetch_request,
   output logic                                   res_due,
   output logic                                   res_push,
 
   output logic [LANE_MULTIPLIERS-1:0]            mult_advance,
-  output logic [A_MAX-1:0]                       a_hot [LANE_MULTIPLIERS],
-  output logic [B_MAX-1:0]                       b_hot [LANE_MULTIPLIERS],
+  output logic [SELECT_COPIES-1:0][A_MAX-1:0]    a_hot [LANE_MULTIPLIERS],
+  output logic [SELECT_COPIES-1:0][B_MAX-1:0]    b_hot [LANE_MULTIPLIERS],
   output logic [LANE_MULTIPLIERS-1:0]            negate,
-  output logic [ADD_MAX-1:0]                     add_hot [LANE_MULTIPLIERS],
+  output logic [SELECT_COPIES-1:0][ADD_MAX-1:0]  add_hot [LANE_MULTIPLIERS],
   output logic [ADD_COPIES-1:0]                  add_negate [LANE_MULTIPLIERS],
   output logic [SHIFT_SRC_MAX-1:0]               shift_hot [LANE_MULTIPLIERS],
   output logic [5:0]                             shift_const [LANE_MULTIPLIERS],
@@ -39,7 +40,8 @@ module rja_lane_sequencer
   output logic [VALUES-1:0]                      value_write,
   output logic                                   powers_flag,
   output logic [PACK_STEPS-1:0]                  pack_step,
-  output logic [3:0]                             bank_select [PACK_BANK],
+  output logic [SELECT_COPIES-1:0][2:0]          entry_select [PACK_BANK],
+  output logic [PACK_BANK-1:0]                   landmark_shift,
   output logic                                   fetch_advance,
   output logic                                   fetch_boundary,
   output logic [FLAG_CLASSES-1:0]                flag_boundary
@@ -69,7 +71,7 @@ module rja_lane_sequencer
   logic  present_next_q;
   logic  res_due_q;
   logic  res_push_q;
-  logic  fetch_want_q;
+  logic  fetch_due;
 
   // --------------------------------------------------------------------------
   // Advance enable
@@ -81,24 +83,39 @@ module rja_lane_sequencer
   assign advance_d = ~((slot_next == slot_t'(0)) & ~fill_ready) & ~(res_due_q & ~res_accept);
   assign out_ahead = advance_d ? (slot_next == slot_before(OUT_SLOT[V]))
                                : (slot_next == slot_t'(OUT_SLOT[V]));
+  assign fetch_due = advance_d & (slot_next == slot_t'(II - FETCH_LEAD));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      advance_q    <= 1'b0;
-      res_due_q    <= 1'b0;
-      res_push_q   <= 1'b0;
-      fetch_want_q <= 1'b0;
+      advance_q  <= 1'b0;
+      res_due_q  <= 1'b0;
+      res_push_q <= 1'b0;
     end else begin
-      advance_q    <= advance_d;
-      res_due_q    <= present_next_q & out_ahead;
-      res_push_q   <= advance_d & res_due_q;
-      fetch_want_q <= advance_d & (slot_next == slot_t'(II - FETCH_LEAD));
+      advance_q  <= advance_d;
+      res_due_q  <= present_next_q & out_ahead;
+      res_push_q <= advance_d & res_due_q;
     end
   end
 
-  assign res_due    = res_due_q;
-  assign res_push   = res_push_q;
-  assign fetch_want = fetch_want_q;
+  assign res_due  = res_due_q;
+  assign res_push = res_push_q;
+
+  // Fetch request: one copy for the port, two for the fetch stage
+  logic       fetch_want_q;
+  logic [1:0] fetch_request_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_want_q    <= 1'b0;
+      fetch_request_q <= '0;
+    end else begin
+      fetch_want_q    <= fetch_due;
+      fetch_request_q <= {2{fetch_due}};
+    end
+  end
+
+  assign fetch_want    = fetch_want_q;
+  assign fetch_request = fetch_request_q;
 
   // Replicas, one per multiplier, unit and control group
   logic [LANE_MULTIPLIERS-1:0] mult_advance_q;
@@ -126,21 +143,30 @@ module rja_lane_sequencer
   // Slot counter and lane-wide decodes
   // --------------------------------------------------------------------------
 
+  // Every register behind these gates has a reset, and the gates also open
+  // while it is asserted. A reset that is low from the start gives the
+  // simulator no falling edge, so these registers would otherwise keep their
+  // start values. The reset is released synchronously, so the enable falls
+  // cleanly before the next edge.
+  logic gate_enable;
   logic local_clk;
+
+  assign gate_enable = local_advance_q | ~rst_n;
 
   rja_clock_gate u_gate_local (
     .clk         (clk),
-    .enable      (local_advance_q),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (local_clk)
   );
 
-  logic [FLAG_CLASSES:0] boundary_q;
-  logic                  out_slot_q;
-  logic                  powers_flag_q;
-  logic [PACK_STEPS-1:0] pack_step_q;
-  logic [PACK_STEPS-1:0] pack_step_d;
-  logic [3:0]            bank_select_q [PACK_BANK];
+  logic [FLAG_CLASSES:0]         boundary_q;
+  logic                          out_slot_q;
+  logic                          powers_flag_q;
+  logic [PACK_STEPS-1:0]         pack_step_q;
+  logic [PACK_STEPS-1:0]         pack_step_d;
+  logic [SELECT_COPIES-1:0][2:0] entry_select_q [PACK_BANK];
+  logic [PACK_BANK-1:0]          landmark_shift_q;
 
   // Pose block: exponent and two mantissa cycles; landmark block: exponent and mantissas
   assign pack_step_d[PACK_POSE_EXP]    = slot_q == slot_before(PACK_POSE_SLOT[V]);
@@ -153,63 +179,77 @@ module rja_lane_sequencer
   // which the previous result leaves, one interval ahead.
   always_ff @(posedge local_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_q          <= slot_t'(RESET_SLOT);
-      boundary_q      <= '0;
-      out_slot_q      <= 1'b0;
-      present_next_q  <= 1'b0;
-      powers_flag_q   <= 1'b0;
-      pack_step_q     <= '0;
-      bank_select_q   <= '{default: '0};
+      slot_q           <= slot_t'(RESET_SLOT);
+      boundary_q       <= '0;
+      out_slot_q       <= 1'b0;
+      present_next_q   <= 1'b0;
+      powers_flag_q    <= 1'b0;
+      pack_step_q      <= '0;
+      entry_select_q   <= '{default: '0};
+      landmark_shift_q <= '0;
     end else begin
-      slot_q          <= slot_after(slot_q);
-      boundary_q      <= {(FLAG_CLASSES + 1){slot_q == slot_t'(II - 2)}};
-      out_slot_q      <= slot_q == slot_before(OUT_SLOT[V]);
-      present_next_q  <= out_slot_q ? present_source : present_next_q;
-      powers_flag_q   <= slot_q == slot_before(POWERS_SLOT[V]);
-      pack_step_q     <= pack_step_d;
-      bank_select_q   <= '{default: {pack_step_d[PACK_LAND_MANT], pack_step_d[PACK_LAND_MANT],
-                                     pack_step_d[PACK_POSE_SECOND], pack_step_d[PACK_POSE_FIRST]}};
+      slot_q           <= slot_after(slot_q);
+      boundary_q       <= {(FLAG_CLASSES + 1){slot_q == slot_t'(II - 2)}};
+      out_slot_q       <= slot_q == slot_before(OUT_SLOT[V]);
+      present_next_q   <= out_slot_q ? present_source : present_next_q;
+      powers_flag_q    <= slot_q == slot_before(POWERS_SLOT[V]);
+      pack_step_q      <= pack_step_d;
+      entry_select_q   <= '{default: {SELECT_COPIES{pack_step_d[PACK_LAND_MANT],
+                                                    pack_step_d[PACK_POSE_SECOND],
+                                                    pack_step_d[PACK_POSE_FIRST]}}};
+      landmark_shift_q <= {PACK_BANK{pack_step_d[PACK_LAND_MANT]}};
     end
   end
 
   assign fetch_boundary = boundary_q[0];
   assign flag_boundary  = boundary_q[FLAG_CLASSES:1];
-  assign powers_flag   = powers_flag_q;
-  assign pack_step     = pack_step_q;
-  assign bank_select   = bank_select_q;
+  assign powers_flag    = powers_flag_q;
+  assign pack_step      = pack_step_q;
+  assign entry_select   = entry_select_q;
+  assign landmark_shift = landmark_shift_q;
 
   // --------------------------------------------------------------------------
-  // Multiplier controls, one slot counter for each stage decode
+  // Multiplier controls, slot counters for each stage decode
   // --------------------------------------------------------------------------
 
+  // Stage 1 decodes each half of the operand a selects and the operand b
+  // selects from counters of their own, stage 3 the chain start and format
+  // from one and the flags from another.
   for (genvar m = 0; m < LANE_MULTIPLIERS; m++) begin : g_mult
+    localparam int               A_LOW_INPUTS = (a_count(V, m) + 1) / 2;
+    localparam logic [A_MAX-1:0] A_LOW_MASK   = A_MAX'((1 << A_LOW_INPUTS) - 1);
+
     logic                                   mult_clk;
-    slot_t                                  slot1_q;
+    slot_t                                  slot1_q [3];
     slot_t                                  slot2_q;
-    slot_t                                  slot3_q;
-    logic [A_MAX-1:0]                       a_hot_q;
-    logic [B_MAX-1:0]                       b_hot_q;
+    slot_t                                  slot3_q [2];
+    logic [SELECT_COPIES-1:0][A_MAX-1:0]    a_hot_q;
+    logic [SELECT_COPIES-1:0][B_MAX-1:0]    b_hot_q;
     logic                                   negate_q;
-    logic [ADD_MAX-1:0]                     add_hot_q;
+    logic [SELECT_COPIES-1:0][ADD_MAX-1:0]  add_hot_q;
     logic [ADD_COPIES-1:0]                  add_negate_q;
     logic [SHIFT_SRC_MAX-1:0]               shift_hot_q;
     logic [5:0]                             shift_const_q;
     logic [FIRST_COPIES-1:0]                first_q;
     logic [FORMATS-1:0]                     format_result_q;
     logic [FLAG_CLASSES*FLAG_FRAME_MAX-1:0] flag_hot_q;
+    logic [A_MAX-1:0]                       a_hot_d;
+
+    assign a_hot_d = (s1_a_hot(V, m, int'(slot1_q[0])) & A_LOW_MASK)
+                   | (s1_a_hot(V, m, int'(slot1_q[1])) & ~A_LOW_MASK);
 
     rja_clock_gate u_gate (
       .clk         (clk),
-      .enable      (local_advance_q),
+      .enable      (gate_enable),
       .test_enable (scan_en),
       .gated_clk   (mult_clk)
     );
 
     always_ff @(posedge mult_clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot1_q         <= slot_t'(RESET_SLOT);
+        slot1_q         <= '{default: slot_t'(RESET_SLOT)};
         slot2_q         <= slot_t'(RESET_SLOT);
-        slot3_q         <= slot_t'(RESET_SLOT);
+        slot3_q         <= '{default: slot_t'(RESET_SLOT)};
         a_hot_q         <= '0;
         b_hot_q         <= '0;
         negate_q        <= 1'b0;
@@ -221,19 +261,22 @@ module rja_lane_sequencer
         format_result_q <= '0;
         flag_hot_q      <= '0;
       end else begin
-        slot1_q         <= slot_after(slot1_q);
+        slot1_q[0]      <= slot_after(slot1_q[0]);
+        slot1_q[1]      <= slot_after(slot1_q[1]);
+        slot1_q[2]      <= slot_after(slot1_q[2]);
         slot2_q         <= slot_after(slot2_q);
-        slot3_q         <= slot_after(slot3_q);
-        a_hot_q         <= s1_a_hot(V, m, int'(slot1_q));
-        b_hot_q         <= s1_b_hot(V, m, int'(slot1_q));
-        negate_q        <= s1_negate(V, m, int'(slot1_q));
-        add_hot_q       <= s2_add_hot(V, m, int'(slot2_q));
+        slot3_q[0]      <= slot_after(slot3_q[0]);
+        slot3_q[1]      <= slot_after(slot3_q[1]);
+        a_hot_q         <= {SELECT_COPIES{a_hot_d}};
+        b_hot_q         <= {SELECT_COPIES{s1_b_hot(V, m, int'(slot1_q[2]))}};
+        negate_q        <= s1_negate(V, m, int'(slot1_q[2]));
+        add_hot_q       <= {SELECT_COPIES{s2_add_hot(V, m, int'(slot2_q))}};
         add_negate_q    <= {ADD_COPIES{s2_add_negate(V, m, int'(slot2_q))}};
         shift_hot_q     <= s2_shift_hot(V, m, int'(slot2_q));
         shift_const_q   <= 6'(s2_shift(V, m, int'(slot2_q)));
-        first_q         <= {FIRST_COPIES{s3_first(V, m, int'(slot3_q))}};
-        format_result_q <= FORMATS'(1) << s3_format(V, m, int'(slot3_q));
-        flag_hot_q      <= s3_flag_hot(V, m, int'(slot3_q));
+        first_q         <= {FIRST_COPIES{s3_first(V, m, int'(slot3_q[0]))}};
+        format_result_q <= FORMATS'(1) << s3_format(V, m, int'(slot3_q[0]));
+        flag_hot_q      <= s3_flag_hot(V, m, int'(slot3_q[1]));
       end
     end
 
@@ -260,7 +303,7 @@ module rja_lane_sequencer
 
     rja_clock_gate u_gate (
       .clk         (clk),
-      .enable      (local_advance_q),
+      .enable      (gate_enable),
       .test_enable (scan_en),
       .gated_clk   (unit_clk)
     );

@@ -9,25 +9,25 @@ module rja_multiplier
   parameter int LANE_MULTIPLIERS = 4,
   parameter int INDEX            = 0
 ) (
-  input  logic                     clk,
-  input  logic                     scan_en,
-  input  logic                     advance,
-  input  logic [BUS_BITS-1:0]      source [SOURCE_MAX],
+  input  logic                                  clk,
+  input  logic                                  scan_en,
+  input  logic                                  advance,
+  input  logic [BUS_BITS-1:0]                   source [SOURCE_MAX],
 
-  input  logic [A_MAX-1:0]         a_hot,
-  input  logic [B_MAX-1:0]         b_hot,
-  input  logic                     negate,
+  input  logic [SELECT_COPIES-1:0][A_MAX-1:0]   a_hot,
+  input  logic [SELECT_COPIES-1:0][B_MAX-1:0]   b_hot,
+  input  logic                                  negate,
 
-  input  logic [ADD_MAX-1:0]       add_hot,
-  input  logic [ADD_COPIES-1:0]    add_negate,
-  input  logic [SHIFT_SRC_MAX-1:0] shift_hot,
-  input  logic [5:0]               shift_const,
+  input  logic [SELECT_COPIES-1:0][ADD_MAX-1:0] add_hot,
+  input  logic [ADD_COPIES-1:0]                 add_negate,
+  input  logic [SHIFT_SRC_MAX-1:0]              shift_hot,
+  input  logic [5:0]                            shift_const,
 
-  input  logic [FIRST_COPIES-1:0]  first,
-  input  logic [FORMATS-1:0]       format_result,
+  input  logic [FIRST_COPIES-1:0]               first,
+  input  logic [FORMATS-1:0]                    format_result,
 
-  output logic [BUS_BITS-1:0]      result,
-  output logic                     saturated
+  output logic [BUS_BITS-1:0]                   result,
+  output logic                                  saturated
 );
 
   localparam int V        = LANE_MULTIPLIERS - MULT_MIN;
@@ -72,20 +72,27 @@ module rja_multiplier
   // Stage 1: operand select, Booth rows, first compressor levels
   // --------------------------------------------------------------------------
 
+  // Each copy of a select steers its own part of the operand
   logic [19:0] operand_a;
   logic [17:0] operand_b;
 
   always_comb begin
     operand_a = '0;
     for (int i = 0; i < A_INPUTS; i++) begin
-      operand_a = operand_a | ({20{a_hot[i]}} & 20'(source[a_source(V, INDEX, i)] << a_shift(V, INDEX, i)));
+      logic [19:0] shifted_a;
+      shifted_a = 20'(source[a_source(V, INDEX, i)] << a_shift(V, INDEX, i));
+      for (int k = 0; k < 20; k++) begin
+        operand_a[k] = operand_a[k] | (a_hot[k * SELECT_COPIES / 20][i] & shifted_a[k]);
+      end
     end
   end
 
   always_comb begin
     operand_b = '0;
     for (int i = 0; i < B_INPUTS; i++) begin
-      operand_b = operand_b | ({18{b_hot[i]}} & source[b_source(V, INDEX, i)][17:0]);
+      for (int k = 0; k < 18; k++) begin
+        operand_b[k] = operand_b[k] | (b_hot[k * SELECT_COPIES / 18][i] & source[b_source(V, INDEX, i)][k]);
+      end
     end
   end
 
@@ -161,7 +168,9 @@ module rja_multiplier
     for (int i = 0; i < ADDENDS; i++) begin
       logic [W-1:0] shifted_addend;
       shifted_addend = W'($signed(source[add_source(V, INDEX, i)])) << add_shift(V, INDEX, i);
-      addend = addend | ({W{add_hot[i]}} & shifted_addend);
+      for (int k = 0; k < W; k++) begin
+        addend[k] = addend[k] | (add_hot[k * SELECT_COPIES / W][i] & shifted_addend[k]);
+      end
     end
     for (int i = 0; i < W; i++) begin
       addend[i] = addend[i] ^ add_negate[i * ADD_COPIES / W];

@@ -54,10 +54,12 @@ package rja_schedule_pkg;
   localparam int PACK_STEPS       = 5;
   localparam int PACK_BANK        = 6;
 
-  // Copies of the multiplier controls that steer a whole word
-  localparam int ADD_COPIES   = 4;
-  localparam int FIRST_COPIES = 4;
-  localparam int SHIFT_COPIES = 4;
+  // Copies of the multiplier controls that steer a whole word and of the
+  // operand, addend and pack entry selects, each driving a part of it
+  localparam int ADD_COPIES    = 8;
+  localparam int FIRST_COPIES  = 8;
+  localparam int SHIFT_COPIES  = 8;
+  localparam int SELECT_COPIES = 2;
 
   // Units
   localparam int UNIT_TRANSFORM  = 0;
