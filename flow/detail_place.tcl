@@ -1,0 +1,26 @@
+# ============================================================================
+# detail_place.tcl
+# Electrical and timing repair, then legal placement
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+flow_load 2_2_scan_stitch
+
+# A buffer at every switching port
+buffer_ports
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+flow_save 2_3_detail_place
+write_def $out_dir/2_3_detail_place.def

@@ -1,0 +1,23 @@
+# ============================================================================
+# views.tcl
+# Abstract LEF and Liberty view of the block, one corner
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+# One corner a session, or the fast view takes the slow clock-to-output
+set corner  $env(FLOW_CORNER)
+set corners [list $corner]
+set views   $out_dir/views
+file mkdir $views
+
+set ::clock_tree_built 1
+set ::port_drivers_off 1
+flow_load 6_final
+read_spef $out_dir/6_final.spef
+
+write_timing_model -corner $corner -library_name inverell_rja_$corner \
+  $views/inverell_rja_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/inverell_rja.lef
+}
