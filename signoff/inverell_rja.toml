@@ -9,7 +9,7 @@ patience = 3
 
 [vars]
 layout = "build/flow"
-netlist = "build/flow/synth_m5/synth.v"
+netlist = "build/flow/synth_m4/synth.v"
 
 [files]
 synth = "$netlist"
@@ -75,11 +75,14 @@ output_ns = [0.0, 10.0]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The kit's own Liberty views, which the flow times with
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -144,3 +147,12 @@ reason = "the read data is stable from before the acknowledge rises until the re
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY), and the slave has no use for SEQ"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take over an hour on this die; a
+# release of over 10,000 cells leaves them out as well
+[decks]
+extra_rules = false

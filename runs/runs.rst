@@ -1,0 +1,23 @@
+Inverell-RJA Runs
+=================
+
+Every run that decided something is listed in the following table, with the
+stage that it reached. Setup is the worst slack at the slow corner and hold
+the worst at the fast corner, both on ``clk_core`` in functional mode. The
+flow's own figures come from its final report with the extraction rules at
+nominal RC. Sign-off figures are marked as such. Area is the cell and macro
+area of the final database.
+
+=====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
+Run    Record                      M   Stage         Setup ns   TNS ns     Hold ns   Overflow  DRC  Area um2
+=====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
+1      ``trial_synthesis.rst``     4   synthesis     n/a        n/a        n/a       n/a       n/a  1,846,866
+       (first lane)                5   synthesis     n/a        n/a        n/a       n/a       n/a  1,798,578
+                                   6   synthesis     n/a        n/a        n/a       n/a       n/a  1,942,844
+2      ``routed_m5.rst``           5   GDS, flow     +0.199     0          +0.065    1 track   0    2,162,472
+       (same layout)               5   sign-off      -0.062     -0.175     met       n/a       n/a  2,162,472
+3      ``trial_synthesis.rst``     4   synthesis     n/a        n/a        n/a       n/a       n/a  1,728,642
+       (finished lane)             5   synthesis     n/a        n/a        n/a       n/a       n/a  1,845,521
+                                   6   synthesis     n/a        n/a        n/a       n/a       n/a  1,969,005
+4      ``routed_m4.rst``           4   GDS, flow     +0.492     0          +0.051    1 track   0    2,127,976
+=====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
