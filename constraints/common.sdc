@@ -37,12 +37,6 @@ set fabric_reset [get_ports rst_fabric_n]
 set_input_delay {*}[at_mean_arrival clk_fabric] -max 10.0 $fabric_reset
 set_input_delay {*}[at_mean_arrival clk_fabric] -min 0.0  $fabric_reset
 
-# The compute reset is asynchronous and enters a reset synchronizer, so it
-# carries no input delay. Its path is bounded instead of timed against
-# clk_core.
-set core_reset [get_ports rst_core_n]
-set_max_delay 7.5 -ignore_clock_latency -from $core_reset
-set_false_path -hold -from $core_reset
 
 # ----------------------------------------------------------------------------
 # Crossings between clk_fabric and clk_core

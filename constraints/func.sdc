@@ -25,6 +25,17 @@ set_case_analysis 0 [get_ports scan_mode]
 source [file join [file dirname [info script]] common.sdc]
 
 # ----------------------------------------------------------------------------
+# Compute reset
+# ----------------------------------------------------------------------------
+
+# The compute reset is asynchronous and enters a reset synchronizer, so it
+# carries no input delay. Its path is bounded instead of timed against
+# clk_core. Shift mode holds it inactive and needs no bound.
+set core_reset [get_ports rst_core_n]
+set_max_delay 7.5 -ignore_clock_latency -from $core_reset
+set_false_path -hold -from $core_reset
+
+# ----------------------------------------------------------------------------
 # AHB-Lite slave on clk_fabric
 # ----------------------------------------------------------------------------
 

@@ -63,6 +63,7 @@ foreach {label from to} [list \
   }
 }
 foreach name $async_inputs {
+  if {[info exists held_inputs($mode)] && $name in $held_inputs($mode)} continue
   if {![llength [find_timing_paths -from [get_ports $name] -path_delay max -group_path_count 1]]} {
     fail "$mode: no path from $name for its bound"
   }

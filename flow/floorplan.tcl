@@ -37,7 +37,16 @@ set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set rows        [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set sites       [expr {round($core_area / $core_height / $site_width)}]
+
+# The frozen outline wins over the netlist's own size
+if {[info exists frozen_rows]} {
+  set rows        $frozen_rows
+  set sites       $frozen_sites
+  set core_height [expr {$rows * $row_height}]
+}
 set core_width  [expr {$sites * $site_width}]
+puts [format "floorplan: starting utilization %.1f%%" \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set die_width   [expr {$core_width + 2 * $core_margin_x}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites), die %.2f x %.2f um" \

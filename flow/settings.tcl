@@ -41,12 +41,21 @@ set dont_use {
 # Inputs that set_max_delay bounds instead of an input delay
 set async_inputs {rst_core_n}
 
+# Inputs that a mode holds by case analysis, and so carry no bound there
+set held_inputs(shift) {rst_core_n rst_fabric_n}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
 set target_utilization 0.54
 set aspect_ratio       4.0
+
+# Outline frozen at RTL freeze from the frozen netlist: 1,406,659 um2 of
+# cells with scan flops and 565,255 um2 of macros at 54.0% give a core of
+# 3818.40 x 956.34 um
+set frozen_rows        253
+set frozen_sites       7955
 
 # Whole sites across and whole rows up
 set core_margin_x      10.08
