@@ -1,6 +1,6 @@
 # ============================================================================
 # check_common.py
-# Tool runner and verdict helpers of the checks
+# Tool runner and verdict functions of the checks
 # ============================================================================
 
 import os

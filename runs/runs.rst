@@ -20,4 +20,7 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        (finished lane)             5   synthesis     n/a        n/a        n/a       n/a       n/a  1,845,521
                                    6   synthesis     n/a        n/a        n/a       n/a       n/a  1,969,005
 4      ``routed_m4.rst``           4   GDS, flow     +0.492     0          +0.051    1 track   0    2,127,976
+       (same layout)               4   sign-off      +0.381     0          +0.021    n/a       0    2,127,976
+5      ``routed_m4.rst``           4   sign-off      +0.381     0          +0.021    1 track   0    2,127,976
+       (frozen commit 64401a4)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
