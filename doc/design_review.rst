@@ -60,8 +60,8 @@ The findings are listed in the following table.
      - At four multipliers the next observation's pose words overwrite the
        rotation that the current one still reads for its landmark block.
      - medium
-     - One operand record for every observation in flight; the fetch holds
-       while none is free (specification section 3.4).
+     - Each operand field is kept in as many records as intervals pass from
+       its fetch to its last read (specification section 3.4).
      - Run ``workload``, beat by beat against the model
    * - 6
      - Three multipliers per lane give at most 62.5 observations per 1,000
