@@ -120,7 +120,9 @@ The findings are listed in the following table.
      - high
      - The held flag is cleared by either reset, and a high beat without it
        gets ERROR (interface section 3.2).
-     - Run ``reset_core`` (reset at every beat of a burst)
+     - Run ``reset_core`` (a compute reset between the low and the high
+       beat of one entry, and at every beat of a burst); the planted fault
+       of a held flag that survives the reset
    * - 14
      - The plan left open whether ``rst_core_n`` clears the lanes and the
        output queue. Kept, random state at power-up sends invented results

@@ -156,3 +156,12 @@ reason = "HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY),
 # release of over 10,000 cells leaves them out as well
 [decks]
 extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# A held flag that survives a compute reset commits half an old entry
+[[fault]]
+patch = "tests/faults/held_flag_kept.patch"
+fails = "bench"

@@ -1299,6 +1299,28 @@ module inverell_rja_tb;
       landmark_shadow[target_landmark] = word;
     endtask
 
+    // High beat of an entry whose low beat was taken before a reset. The
+    // reset cleared the held flag, so the beat has no effect.
+    task lone_high_beat(input int index, input int low_tag, input int high_tag, input bit run,
+                        input string what);
+      master.wait_tag(high_tag);
+      $display("%s: %s/%s", what, status_text(low_tag), status_text(high_tag));
+      check_response(high_tag, EXPECT_ERROR, SIDE_ANY, {what, ": high beat after the release"});
+      void'(register_entry(index, low_tag, high_tag, POLICY_FORBIDDEN, REFUSE_RESET));
+      check_fifo_empty({what, ": after the high beat"});
+      check_read(ADDR_CTRL, {31'h0, run}, 32'hFFFF_FFFF, SIDE_COMPUTE, {what, ": CTRL after the release"});
+      if (!run)
+        set_run(1);
+      wait_core(150);
+
+      // Next complete entry
+      queue_feed(next_pick());
+      feed(1);
+      wait_results(1000, what);
+      check_fifo_empty(what);
+      check_obs_done(what);
+    endtask
+
     // Entries written before a reset whose results have not left
     int uncertain [$];
 
@@ -1518,11 +1540,39 @@ module inverell_rja_tb;
       check_obs_done("fabric reset of a full FIFO");
     endtask
 
+    // Low beat taken, then a fabric reset with the bus idle
+    task fabric_reset_after_low_beat();
+      string what  = "fabric reset after a low beat";
+      int    index = next_pick();
+      int    low_tag;
+      int    high_tag;
+      real   released;
+
+      low_tag = master.post(ADDR_FIFO, 1'b1, case_obs[index][31:0]);
+      master.wait_tag(low_tag);
+      check_response(low_tag, EXPECT_OKAY, SIDE_FABRIC, {what, ": low beat"});
+      @(posedge clk_fabric);
+      #1.0;
+      rst_fabric_n = 1'b0;
+      wait_fabric(5);
+      #1.0;
+      rst_fabric_n = 1'b1;
+      released     = $realtime;
+
+      // Posted before any time passes, so it is the first transfer taken
+      high_tag = master.post(ADDR_FIFO | 14'h4, 1'b1, case_obs[index][63:32]);
+      master.wait_started(high_tag);
+      if (master.request_time[high_tag % master.SLOTS] > released + FABRIC_PERIOD + master.skew)
+        fail({what, ": high beat not in the first cycle after the release"});
+      lone_high_beat(index, low_tag, high_tag, 1, what);
+    endtask
+
     task run_reset_fabric();
       reset_setup(16);
       if (case_count == 0)
         return;
       fabric_reset_full_fifo();
+      fabric_reset_after_low_beat();
       for (int offset = 0; offset <= 9; offset++)
         fabric_reset_iteration(TARGET_BURST, offset, offset);
       for (int offset = 0; offset <= 11; offset++)
@@ -1725,11 +1775,32 @@ module inverell_rja_tb;
       check_fifo_empty("overflow cleared");
     endtask
 
+    // Low beat taken, then a compute reset with the bus idle
+    task core_reset_after_low_beat();
+      string what  = "compute reset after a low beat";
+      int    index = next_pick();
+      int    low_tag;
+      int    high_tag;
+      real   asserted;
+      real   released;
+
+      low_tag = master.post(ADDR_FIFO, 1'b1, case_obs[index][31:0]);
+      master.wait_tag(low_tag);
+      check_response(low_tag, EXPECT_OKAY, SIDE_FABRIC, {what, ": low beat"});
+      @(posedge clk_fabric);
+      #3.0;
+      core_reset_pulse(RESET_NS, asserted, released);
+      wait_compute_ready(what);
+      high_tag = master.post(ADDR_FIFO | 14'h4, 1'b1, case_obs[index][63:32]);
+      lone_high_beat(index, low_tag, high_tag, 0, what);
+    endtask
+
     task run_reset_core();
       reset_setup(16);
       if (case_count == 0)
         return;
       core_reset_full_fifo();
+      core_reset_after_low_beat();
       core_reset_hold();
       for (int offset = 0; offset <= 9; offset++)
         core_reset_iteration(TARGET_BURST, offset, offset);
