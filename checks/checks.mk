@@ -46,6 +46,9 @@ check-stages:
 check-fanout:
 	$(PYTHON_EXE) checks/fanout.py --odb $(CHECK_ODB) --router '$(CHECK_PNR)' --out $(CHECK_OUT)/fanout
 
+check-feed-points:
+	$(PYTHON_EXE) scripts/feed_points.py --check $(BUILD)/6_final.def signoff/inverell_rja.toml
+
 check-clocks:
 	$(PYTHON_EXE) checks/clock_figures.py --odb $(CHECK_ODB) --spef '$(CHECK_SPEF)' \
 	  --router '$(CHECK_PNR)' --out $(CHECK_OUT)/clocks
@@ -94,9 +97,16 @@ check-clocks-case:
 	  $(PYTHON_EXE) checks/clock_figures.py --netlist $(CHECK_CASES)/clock_figures/no_tree.v \
 	  --sdc $(CHECK_CASES)/clock_figures/clocks.sdc --router '$(CHECK_PNR)' --out $(CHECK_OUT)/cases/clock_figures
 
-CHECK_DESIGN_TARGETS = check-scan check-reset-x check-latency check-stages check-fanout check-clocks
+check-feed-points-case:
+	@mkdir -p $(CHECK_OUT)/cases
+	@$(EXPECT_FAILURE) --expected $(CHECK_CASES)/feed_points/expected.txt --log $(CHECK_OUT)/cases/feed_points.log -- \
+	  $(PYTHON_EXE) scripts/feed_points.py --check $(CHECK_CASES)/feed_points/straps.def \
+	  $(CHECK_CASES)/feed_points/stale.toml
+
+CHECK_DESIGN_TARGETS = check-scan check-reset-x check-latency check-stages check-fanout check-clocks \
+                       check-feed-points
 CHECK_CASE_TARGETS   = check-scan-case check-reset-x-case check-latency-case check-stages-case \
-                       check-fanout-case check-clocks-case
+                       check-fanout-case check-clocks-case check-feed-points-case
 
 check-cases: $(CHECK_CASE_TARGETS)
 

@@ -44,9 +44,13 @@ Metal2 to Metal5, and the block draws nothing on TopMetal2.
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, 4.0 um
 wide at a pitch of 50.4 um, which the chip grid must join from TopMetal2. The
-block's own static drop was measured by sign-off with its pins as feed points.
-The limit of 3% per rail is shared with the chip grid, whose drop adds to the
-block's, so the chip's share is 3% minus the block's figure in the README.
+chip grid must cross every strap of each net with at least two TopMetal2
+straps, at a quarter and at three quarters of the block height (near
+y = 245 um and y = 734 um), with vias at every crossing. The block's own
+static drop is measured by sign-off with exactly these crossings as ideal
+feed points. The limit of 3% per rail is shared with the chip grid, whose drop
+adds to the block's, so the chip's share is 3% minus the block's figure in
+the README.
 
 4 Clocks and timing
 -------------------
@@ -76,6 +80,13 @@ input and 15 fF on every output.
 ``clk_fabric`` cycles with both clocks running. After power-up the host must
 write the camera registers and both tables before it sets ``CTRL.run``, since
 they have no reset.
+
+Both clocks must run at their stated periods while either reset is asserted.
+A fabric reset clears the FIFO write pointer on the third ``clk_fabric`` edge
+after the pin falls (at least 40 ns), and the compute side must hold its copy
+of the pointer before that, which takes up to four ``clk_core`` edges (30 ns
+at 7.5 ns). A compute clock slower than 10 ns during a fabric reset can let
+the compute side read a stale FIFO entry.
 
 6 Scan
 ------

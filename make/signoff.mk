@@ -8,7 +8,7 @@ CI_BUILD       = build/ci
 
 include checks/checks.mk
 
-CHECKS += check-scan check-reset-x check-latency check-stages check-fanout check-clocks check-cases
+CHECKS += check-scan check-reset-x check-latency check-stages check-fanout check-clocks check-feed-points check-cases
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -38,6 +38,7 @@ model-check:
 	$(PYTHON_EXE) model/check_model.py
 
 signoff: gds views model-check
+	$(PYTHON_EXE) scripts/feed_points.py --check $(FINAL_DEF) $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/inverell_rja
 	$(MAKE) check
 
