@@ -171,7 +171,7 @@ gds: $(FINAL_GDS) $(BUILD)/6_final.png
 # One session a corner, so that each view holds its own corner's delays
 views: $(BUILD)/6_final.odb flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	@for corner in slow fast; do \
+	@for corner in slow typ fast; do \
 	  FLOW_OUT=$(abspath $(BUILD)) FLOW_SDC=$(abspath $(SDC_FUNC)) FLOW_CORNER=$$corner \
 	  FLOW_HOOKS=$(abspath $(PNR_HOOKS)) \
 	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \

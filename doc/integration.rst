@@ -19,6 +19,7 @@ View                        File under ``build/flow``
 Layout                      ``6_final.gds``
 Abstract                    ``views/inverell_rja.lef``
 Timing, slow (1.08 V 125 C) ``views/inverell_rja_slow.lib``
+Timing, typ (1.20 V 25 C)   ``views/inverell_rja_typ.lib``
 Timing, fast (1.32 V -40 C) ``views/inverell_rja_fast.lib``
 Netlist                     ``6_final.v``
 Parasitics                  ``6_final.spef``
@@ -27,7 +28,9 @@ Reference model             ``model/rja_model.py``
 ==========================  ====================================================
 
 Each timing view is written in a session with only its own corner loaded, so
-that the fast view carries the fast clock-to-output of the block.
+that the fast view carries the fast clock-to-output of the block. The
+typical view is meant for chip-level power and typical timing estimates, and
+sign-off times the block at the slow and fast corners only.
 
 2 Placement and pins
 --------------------

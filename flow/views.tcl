@@ -5,6 +5,10 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
+# The typical view serves chip-level power estimates, no stage times with it
+set cell_lib(typ)    $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_corner(typ) typ_1p20V_25C
+
 # One corner a session, or the fast view takes the slow clock-to-output
 set corner  $env(FLOW_CORNER)
 set corners [list $corner]
