@@ -13,19 +13,19 @@ interface document.
 The hand-off views are built by ``make gds views`` from this repository and
 are listed in the following table. None of them is kept in the repository.
 
-==========================  ====================================================
-View                        File under ``build/flow``
-==========================  ====================================================
-Layout                      ``6_final.gds``
-Abstract                    ``views/inverell_rja.lef``
-Timing, slow (1.08 V 125 C) ``views/inverell_rja_slow.lib``
-Timing, typ (1.20 V 25 C)   ``views/inverell_rja_typ.lib``
-Timing, fast (1.32 V -40 C) ``views/inverell_rja_fast.lib``
-Netlist                     ``6_final.v``
-Parasitics                  ``6_final.spef``
-Constraints                 ``constraints/func.sdc``, ``constraints/shift.sdc``
-Reference model             ``model/rja_model.py``
-==========================  ====================================================
+=============================  ====================================================
+View                           File under ``build/flow``
+=============================  ====================================================
+Layout                         ``6_final.gds``
+Abstract                       ``views/inverell_rja.lef``
+Timing, slow (1.08 V 125 C)    ``views/inverell_rja_slow.lib``
+Timing, typ (1.20 V 25 C)      ``views/inverell_rja_typ.lib``
+Timing, fast (1.32 V -40 C)    ``views/inverell_rja_fast.lib``
+Netlist                        ``6_final.v``
+Parasitics                     ``6_final.spef``
+Constraints                    ``constraints/func.sdc``, ``constraints/shift.sdc``
+Reference model                ``model/rja_model.py``
+=============================  ====================================================
 
 Each timing view is written in a session with only its own corner loaded, so
 that the fast view carries the fast clock-to-output of the block. The
