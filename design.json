@@ -77,6 +77,7 @@
       "+test=latency",
       "+test=banks",
       "+test=backpressure +seed=3",
+      "+test=lane_offset",
       "+test=formats",
       "+test=ahb",
       "+test=reset_fabric +seed=5",

@@ -173,6 +173,8 @@ module inverell_rja_tb;
 
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+  localparam int READY_COUNT  = 3;
 
   // Register masks of FOCAL to MINDEPTH
   localparam logic [31:0] CAMERA_MASK [6] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
@@ -947,6 +949,74 @@ module inverell_rja_tb;
       wait_core(100);
       check_obs_done("backpressure");
       check_fifo_empty("backpressure");
+    endtask
+
+    // ========================================================================
+    // Run: lane_offset
+    // ========================================================================
+
+    localparam int OFFSET_STEPS   = 24;
+    localparam int OFFSET_ENTRIES = 16;
+
+    // Observations on one pose bank. Each keyframe differs from the one
+    // before, so a fetch that takes a neighbouring entry's address shows in
+    // the result.
+    function void pick_one_bank(int parity, int count);
+      int last = -1;
+      picks.delete();
+      for (int i = 0; i < case_count && picks.size() < count; i++)
+        if (keyframe_of(case_obs[i]) % 2 == parity && keyframe_of(case_obs[i]) != last) begin
+          picks.push_back(i);
+          last = keyframe_of(case_obs[i]);
+        end
+    endfunction
+
+    task open_link(input int beats, input string what);
+      longint start = core_cycle;
+      monitor.open_beats = beats;
+      monitor.ready_mode = READY_COUNT;
+      while (monitor.open_beats > 0) begin
+        @(posedge clk_core);
+        if (core_cycle - start > 2000) begin
+          fail({what, ": result beats never came"});
+          return;
+        end
+      end
+    endtask
+
+    // Both lanes are stalled against a full output queue and then released
+    // one result at a time, offset cycles apart. At some offsets one lane
+    // fetches a few cycles ahead of the other on the same pose bank.
+    task run_lane_offset();
+      int next = 0;
+
+      load_case("workload");
+      if (case_count == 0)
+        return;
+      pick_one_bank(0, OFFSET_STEPS * OFFSET_ENTRIES);
+      if (picks.size() < OFFSET_STEPS * OFFSET_ENTRIES)
+        fail($sformatf("lane_offset: %0d observations on bank u_pose0", picks.size()));
+      load_cameras();
+      load_tables_for_picks();
+      set_run(1);
+
+      for (int offset = 0; offset < OFFSET_STEPS; offset++) begin
+        monitor.ready_mode = READY_LOW;
+        feed_picks(next, OFFSET_ENTRIES);
+        next += OFFSET_ENTRIES;
+
+        // Both lanes stall once four results fill the queue
+        wait_core(400);
+
+        open_link(2, $sformatf("offset %0d, first opening", offset));
+        wait_core(offset);
+        open_link(2, $sformatf("offset %0d, second opening", offset));
+        monitor.ready_mode = READY_HIGH;
+        wait_results(2000, $sformatf("offset %0d", offset));
+      end
+      wait_core(100);
+      check_obs_done("lane_offset");
+      check_fifo_empty("lane_offset");
     endtask
 
     // ========================================================================
@@ -2303,6 +2373,7 @@ module inverell_rja_tb;
         "latency":      run_latency();
         "banks":        run_banks();
         "backpressure": run_backpressure();
+        "lane_offset":  run_lane_offset();
         "formats":      run_formats();
         "ahb":          run_ahb();
         "reset_fabric": run_reset_fabric();

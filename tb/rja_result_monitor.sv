@@ -26,12 +26,14 @@ module rja_result_monitor (
   localparam int READY_HIGH     = 0;
   localparam int READY_RANDOM   = 1;
   localparam int READY_LOW      = 2;
+  localparam int READY_COUNT    = 3;
 
   real         skew           = 1.875;
   bit          checks_enabled = 0;
   int          ready_mode     = READY_HIGH;
   int unsigned random_state   = 32'h1234_5678;
   int          longest_low    = 0;
+  int          open_beats     = 0;
 
   int     failures      = 0;
   string  first_failure = "";
@@ -73,7 +75,7 @@ module rja_result_monitor (
 
   // Random stretches mix long stalls that fill the output queue with short
   // openings of one or two results, so that both lanes finish against a
-  // nearly full queue.
+  // nearly full queue. A counted opening lets exactly open_beats beats pass.
   int stretch_left = 0;
   bit stretch_high = 1;
 
@@ -83,8 +85,9 @@ module rja_result_monitor (
       @(posedge clk);
       #(skew);
       case (ready_mode)
-        READY_HIGH: res_ready = 1'b1;
-        READY_LOW:  res_ready = 1'b0;
+        READY_HIGH:  res_ready = 1'b1;
+        READY_LOW:   res_ready = 1'b0;
+        READY_COUNT: res_ready = open_beats > 0;
         default: begin
           if (stretch_left == 0) begin
             stretch_high = !stretch_high;
@@ -174,6 +177,8 @@ module rja_result_monitor (
 
       if (sample_valid && sample_ready) begin
         beats++;
+        if (open_beats > 0)
+          open_beats--;
         if (first_beat < 0)
           first_beat = core_cycle;
         last_beat = core_cycle;
