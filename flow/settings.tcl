@@ -182,7 +182,12 @@ set cts_tool_args        {}
 # extraction rules give, and read setup 0.26 ns worse than the flow on the
 # first routed layout, so repair aims 0.3 ns above zero.
 set setup_margin       0.3
-set hold_margin        0.1
+
+# Hold repaired to 0.1 ns at global route ended at 0.021 ns in sign-off at
+# the fast corner, because the routed wires and sign-off's 12% lower wire
+# capacitance there take about 80 ps from the estimate. The worst paths end
+# at SRAM data and address pins, whose hold figure is the least certain.
+set hold_margin        0.15
 set slew_margin        20
 set cap_margin         20
 
