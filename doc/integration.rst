@@ -99,3 +99,31 @@ chains 1 to 7 the compute flops in chains of 1,889 or 1,890. In shift mode
 ``scan_en`` and ``scan_mode`` are 1, both clocks run at 20 MHz and the tester
 holds both resets inactive. In ``scan_mode`` the reset synchronizers pass the
 reset pins through.
+
+7 Fill and density
+------------------
+
+The block's GDS carries no metal, active or poly fill, and nothing on
+TopMetal2, which the chip grid owns. The chip's fill must therefore cover the
+block's area, between its wires, and the kit's density rules are met at chip
+level only. The global densities of the block alone, measured by the kit's
+density deck on the GDS of the frozen layout (run 8 of the run table), are
+listed in the following table.
+
+==========  ==========  ================
+Layer       Block       Kit's range
+==========  ==========  ================
+Activ       33.0%       35% to 55%
+GatPoly     21.0%       at least 15%
+Metal1      27.9%       35% to 60%
+Metal2      14.3%       35% to 60%
+Metal3      19.2%       35% to 60%
+Metal4      14.1%       35% to 60%
+Metal5      21.0%       35% to 60%
+TopMetal1   15.4%       25% to 70%
+TopMetal2   0.0%        25% to 70%
+==========  ==========  ================
+
+The block's timing was signed off without fill. Floating fill adds coupling
+capacitance to the block's wires, against which the slack in the README is
+the only margin.

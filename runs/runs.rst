@@ -23,4 +23,10 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        (same layout)               4   sign-off      +0.381     0          +0.021    n/a       0    2,127,976
 5      ``routed_m4.rst``           4   sign-off      +0.381     0          +0.021    1 track   0    2,127,976
        (frozen commit 64401a4)
+6      ``routed_m4_hold.rst``      4   IR drop       n/a        n/a        n/a       n/a       n/a  2,127,976
+       (feed points, run 5's)
+7      ``routed_m4_hold.rst``      4   GDS, flow     +0.687     0          +0.091    1 track   0    2,141,671
+       (hold margin 0.15 ns)       4   sign-off      +0.512     0          +0.056    n/a       0    2,141,671
+8      ``routed_m4_hold.rst``      4   DRC, extra    n/a        n/a        n/a       n/a       77   2,127,976
+       (density, run 5's)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
