@@ -78,13 +78,20 @@ all eight scan chains.
 
 Sign-off leaves out the kit's extra DRC rules in a design of over 10,000
 cells, and checks no density unless asked. A separate DRC run on the frozen
-layout of commit 64401a4 asked for both. The five back-end groups of extra
+layout of commit 64401a4 asked for both, and took 2.4 hours, most of it in
+the front-end group of extra rules on one core. All six groups of extra
 rules, the front-end and back-end main rules and the well rules found no
-marker. The front-end group of extra rules had not finished after two hours
-on one core and gave no verdict.
+marker. The run's verdict lists only density.
 
-The density deck found 77 markers, all of minimum density. Every global
-minimum fails except GatPoly's, and the 800 um windows of Metal2 to Metal5
+::
+
+    FAIL  drc          3 of 15 items passed, 8649 s
+            fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' at (1919.28, 489.51) in inverell_rja
+            fail rule/M2Fil.h: 18 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (2000.00, 579.02) in inverell_rja, (1600.00, 579.02) in inverell_rja, (1200.00, 579.02) in inverell_rja and 15 more
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1919.28, 489.51) in inverell_rja
+
+The density deck found 77 markers on 12 rules, all of minimum density.
+Every global minimum fails except GatPoly's, and the 800 um windows of Metal2 to Metal5
 miss their minimum coverage. The block carries no fill, and its TopMetal2 is
 left to the chip grid, so density can be met at chip level only (integration
 notes, section 7).
