@@ -23,6 +23,7 @@ Timing, typ (1.20 V 25 C)      ``views/inverell_rja_typ.lib``
 Timing, fast (1.32 V -40 C)    ``views/inverell_rja_fast.lib``
 Netlist                        ``6_final.v``
 Parasitics                     ``6_final.spef``
+Scan chains, in shift order    ``reports/scan_chains.txt``
 Constraints                    ``constraints/func.sdc``, ``constraints/shift.sdc``
 Reference model                ``model/rja_model.py``
 =============================  ====================================================
