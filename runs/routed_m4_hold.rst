@@ -1,10 +1,11 @@
 Hold margin, feed points and extra decks
 ========================================
 
-Three runs followed the frozen layout of commit 64401a4. The first fed the
+Four runs followed the frozen layout of commit 64401a4. The first fed the
 static IR drop at the chip grid's TopMetal2 crossings, the second rebuilt the
-layout with a larger hold margin and ran the whole sign-off on it, and the
-third ran the kit's extra DRC rules and density rules on the frozen layout.
+layout with a larger hold margin and ran the whole sign-off on it, the third
+ran the kit's extra DRC rules and density rules on the frozen layout, and the
+fourth the extra rules on the rebuilt layout.
 
 1 IR drop at the chip grid's crossings
 --------------------------------------
@@ -109,3 +110,10 @@ Metal5       21.0%     35% to 60%
 TopMetal1    15.4%     25% to 70%
 TopMetal2    0.0%      25% to 70%
 ===========  ========  ===========
+
+The same deck with the extra rules, without density, was then run on the
+layout of commit fe2e925. It also took 2.4 hours and found no marker.
+
+::
+
+    PASS  drc          3 of 3 items passed, 8672 s

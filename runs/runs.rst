@@ -29,4 +29,6 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        (hold margin 0.15 ns)       4   sign-off      +0.512     0          +0.056    n/a       0    2,141,671
 8      ``routed_m4_hold.rst``      4   DRC, extra    n/a        n/a        n/a       n/a       77   2,127,976
        (density, run 5's)
+9      ``routed_m4_hold.rst``      4   DRC, extra    n/a        n/a        n/a       n/a       0    2,141,671
+       (run 7's layout)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
