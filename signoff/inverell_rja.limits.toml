@@ -76,3 +76,9 @@ against   = "mean"
 [[goal]]
 figure = "bench_obs_per_kcycle"
 min    = 75.0
+
+# Outline fixed at RTL freeze from a starting utilization of 54%:
+# die 3,838.56 x 979.02 um
+[[goal]]
+figure = "die_area_um2"
+max    = 3758100
