@@ -18,6 +18,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 PERIOD_NS = 7.5
 FLOOR_SHARE = 0.60
 
+# The one stage that may be short: the crossing from a table macro's capture
+# row into the operand records (Inverell-RJA Specification, section 9.4)
+EXEMPT_STAGE = re.compile(r"lane[01]\.records\.capture$")
+
 LINE = re.compile(r"stage (\S+) registers (\d+) start (\S+) end (\S+) delay (-?[\d.]+) share (-?[\d.]+) "
                   r"slack (-?[\d.]+) rule (floor|exempt)$")
 NONE = re.compile(r"stage (\S+) none (.*)$")
@@ -110,6 +114,9 @@ def main():
             failures.append(f"{row['stage']}: {row['none']}")
             continue
         share = row["delay"] / PERIOD_NS
+        if row["rule"] == "exempt" and not EXEMPT_STAGE.match(row["stage"]):
+            failures.append(f"{row['stage']} is marked exempt, which the specification allows only for "
+                            f"the capture-row crossing")
         short = row["rule"] == "floor" and row["delay"] < floor
         mark = " SHORT" if short else ""
         print(f"{row['stage']:26} {row['registers']:>5} {row['delay']:8.3f} {100 * share:5.1f}%  {row['rule']:7} "

@@ -32,7 +32,8 @@ set launch_table {
 }
 
 # Capture rows of the table macros. Their crossing into the operand record
-# may be short, because the macros' clock-to-output fills the cycle before.
+# may be short, because the macros' clock-to-output fills the cycle before
+# (Inverell-RJA Specification, section 9.4).
 set capture_pattern {^u_(pose|lmk)[01]/q}
 
 set period 7.5
