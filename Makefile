@@ -127,14 +127,20 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(BUILD)/6_final.odb
 # Pictures and checks
 # ----------------------------------------------------------------------------
 
-# Cells coloured by the plan's parts of the strip
-MAP_GROUPS = lane0=u_lane0 lane1=u_lane1 \
-             centre=u_dispatcher,u_bank_arbiter,u_camera_regs,u_output_queue,u_fifo_read \
-             fabric=u_ahb_slave,u_fifo_write,u_host_port
+# Cells coloured by the unit of their logic cone (scripts/unit_map.py), in
+# the plan's parts of the strip. The clock tree and the unattributed rest
+# get groups of their own.
+MAP_GROUPS = lane0_logic=u_lane0 lane0_multipliers=u_lane0.g_mult \
+             lane1_logic=u_lane1 lane1_multipliers=u_lane1.g_mult \
+             centre=u_dispatcher,u_bank_arbiter,u_camera_regs,u_output_queue,u_fifo_read,u_host_port,u_reset_control \
+             fabric=u_ahb_slave,u_fifo_write \
+             SRAM_wrappers=u_pose0,u_pose1,u_lmk0,u_lmk1,u_fifo_lo,u_fifo_hi \
+             shared=top
 
-$(BUILD)/%.png: $(BUILD)/%.odb flow/placement_map.py
+$(BUILD)/%.png: $(BUILD)/%.odb flow/placement_map.py scripts/unit_map.py
 	@$(PICTURE_RUN) flow/placement_map.py --def $(BUILD)/$*.def --out $@ \
-	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --group ,$(MAP_GROUPS)) > $(LOGS)/$*_picture.log 2>&1 \
+	  $(addprefix --lef ,$(LEF_FILES)) $(addprefix --liberty ,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)) \
+	  $(addprefix --group ,$(MAP_GROUPS)) > $(LOGS)/$*_picture.log 2>&1 \
 	  || { tail -5 $(LOGS)/$*_picture.log; exit 1; }
 	@ls -l $@
 
