@@ -770,6 +770,7 @@ module inverell_rja_tb;
       load_cameras();
       load_all_tables();
       set_run(1);
+      monitor.phase_check = 1;
 
       for (int i = 0; i < case_count; i++)
         queue_feed(i);
@@ -806,6 +807,7 @@ module inverell_rja_tb;
       load_cameras();
       load_tables_for_picks();
       set_run(1);
+      monitor.phase_check = 1;
 
       for (int i = 0; i < case_count; i++) begin
         logic [191:0] beat1 = case_expect[i][383:192];
@@ -838,12 +840,16 @@ module inverell_rja_tb;
       load_case("workload");
       if (case_count == 0)
         return;
-      pick_observations(12, 40);
+      pick_observations(12, 80);
+      if (picks.size() < 80)
+        fail($sformatf("latency: %0d observations on keyframes 0 to 11, 80 needed", picks.size()));
       load_cameras();
       load_tables_for_picks();
       set_run(1);
+      monitor.phase_check = 1;
 
-      foreach (picks[i]) begin
+      // Lone entries at random phases of the read slots
+      for (int i = 0; i < 40; i++) begin
         int     id;
         longint start;
         longint latency;
@@ -869,6 +875,18 @@ module inverell_rja_tb;
       $display("FIGURE latency_port_cycles %0d", worst);
       if (worst > 100)
         fail($sformatf("latency %0d cycles at the ports, above 72 + 4 + 24 = 100", worst));
+
+      // An entry waits less than one slot spacing for its read slot, and the
+      // two clocks add at most one cycle of spread to the crossing.
+      if (worst - best > longint'(monitor.SLOT_SPACING))
+        fail($sformatf("latency from the high beat spreads over %0d cycles, more than %0d", worst - best,
+                       monitor.SLOT_SPACING));
+
+      // The same read slots at full load
+      for (int i = 40; i < picks.size(); i++)
+        queue_feed(picks[i]);
+      feed(picks.size() - 40);
+      wait_results(4000, "latency at full load");
       check_obs_done("latency");
     endtask
 
@@ -2336,6 +2354,8 @@ module inverell_rja_tb;
     task finish_run(input bit completed);
       if (completed)
         scoreboard.final_check();
+      $display("%s: %0d results on the read slots, %0d pairs on one pose bank, closest %0d cycles apart",
+               test_name, monitor.phase_checked, monitor.bank_checked, monitor.bank_closest);
       $display("%s: %0d results checked, %0d written entries refused, %0d failures",
                test_name, scoreboard.matched, refused_entries, total_failures());
       if (total_failures() == 0)

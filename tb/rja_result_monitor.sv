@@ -46,6 +46,76 @@ module rja_result_monitor (
   longint last_beat       = -1;
   int     partial_dropped = 0;
 
+  // --------------------------------------------------------------------------
+  // Result timing
+  // --------------------------------------------------------------------------
+
+  // The multiplier count is not visible at the pins, so it is stated here.
+  // The latency is the fetch lead, the schedule's latency and the two cycles
+  // of the output queue.
+  localparam int LANE_MULTIPLIERS = 4;
+  localparam int INTERVAL         = (96 + LANE_MULTIPLIERS - 1) / LANE_MULTIPLIERS;
+  localparam int SLOT_SPACING     = INTERVAL / 2;
+  localparam int SCHEDULE_LATENCY [3] = '{54, 53, 52};
+  localparam int LATENCY          = 10 + SCHEDULE_LATENCY[LANE_MULTIPLIERS - 4] + 2;
+  localparam int POSE_WORDS       = 4;
+  localparam int QUIET_CYCLES     = 96;
+
+  bit     phase_check    = 0;
+  longint read_phase     = -1;
+  longint quiet_since    = 0;
+  longint bank_first     [2] = '{-1, -1};
+  int     bank_keyframe  [2] = '{0, 0};
+  longint phase_checked  = 0;
+  longint bank_checked   = 0;
+  longint bank_closest   = -1;
+
+  function automatic void clear_timing();
+    read_phase    = -1;
+    bank_first[0] = -1;
+    bank_first[1] = -1;
+  endfunction
+
+  function automatic longint slot_phase(longint first_cycle);
+    return (first_cycle - LATENCY) % SLOT_SPACING;
+  endfunction
+
+  // Every fetch holds its pose bank for POSE_WORDS cycles and the result
+  // follows its fetch by a fixed time unless the lane stalls, so two results
+  // on one bank leave at least POSE_WORDS cycles apart. Without a stall since
+  // the compute reset, the read slots keep the phase they had after it.
+  function automatic void check_timing(longint first_cycle, logic [191:0] beat1);
+    int     keyframe = int'(beat1[175:169]);
+    int     bank     = keyframe % 2;
+    longint gap;
+
+    if (first_cycle - quiet_since < QUIET_CYCLES) begin
+      bank_first[bank] = -1;
+      return;
+    end
+
+    if (bank_first[bank] >= 0) begin
+      gap = first_cycle - bank_first[bank];
+      bank_checked++;
+      if (bank_closest < 0 || gap < bank_closest)
+        bank_closest = gap;
+      if (gap < POSE_WORDS)
+        fail($sformatf("results of keyframes %0d and %0d on pose bank %0d left %0d cycles apart, under the %0d cycles of a pose fetch",
+                       bank_keyframe[bank], keyframe, bank, gap, POSE_WORDS));
+    end
+    bank_first[bank]    = first_cycle;
+    bank_keyframe[bank] = keyframe;
+
+    if (phase_check) begin
+      phase_checked++;
+      if (read_phase < 0)
+        read_phase = slot_phase(first_cycle);
+      else if (slot_phase(first_cycle) != read_phase)
+        fail($sformatf("first beat of keyframe %0d at cycle %0d is not %0d cycles after a read slot (slots at %0d modulo %0d)",
+                       keyframe, first_cycle, LATENCY, read_phase, SLOT_SPACING));
+    end
+  endfunction
+
   function automatic void fail(string message);
     failures++;
     if (failures == 1) begin
@@ -145,6 +215,10 @@ module rja_result_monitor (
 
   always @(posedge clk) begin
     pair_valid <= 1'b0;
+    if (!checks_enabled || !sample_rst_n || !rst_n || !sample_ready)
+      quiet_since = core_cycle;
+    if (!sample_rst_n || !rst_n)
+      clear_timing();
     if (!checks_enabled) begin
       hold_pending   = 0;
       follow_pending = 0;
@@ -205,6 +279,7 @@ module rja_result_monitor (
             pair_first_cycle <= beat0_cycle;
             pair_time        <= $realtime;
             have_beat0 = 0;
+            check_timing(beat0_cycle, sample_data);
           end
         end
       end
