@@ -174,10 +174,15 @@ $(FINAL_GDS): $(BUILD)/6_final.odb flow/merge_gds.py
 
 gds: $(FINAL_GDS) $(BUILD)/6_final.png
 
-# One session a corner, so that each view holds its own corner's delays
-views: $(BUILD)/6_final.odb flow/views.tcl
+# One session a corner, so that each view holds its own corner's delays,
+# timed with the parasitics that sign-off reads at that corner
+views: $(BUILD)/6_final.odb flow/views.tcl flow/corner_spef.tcl
 	@mkdir -p $(VIEWS_DIR)
 	@for corner in slow typ fast; do \
+	  FLOW_OUT=$(abspath $(BUILD)) FLOW_CORNER=$$corner FLOW_HOOKS=$(abspath $(PNR_HOOKS)) \
+	  SPEF_DIR=$(abspath $(VIEWS_DIR)) SPEF_WORK=$(abspath $(VIEWS_DIR))/work \
+	    $(PNR_RUN) flow/corner_spef.tcl > $(LOGS)/views_spef_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_spef_$$corner.log; exit 1; }; \
 	  FLOW_OUT=$(abspath $(BUILD)) FLOW_SDC=$(abspath $(SDC_FUNC)) FLOW_CORNER=$$corner \
 	  FLOW_HOOKS=$(abspath $(PNR_HOOKS)) \
 	    $(PNR_RUN) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \

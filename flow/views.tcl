@@ -18,7 +18,7 @@ file mkdir $views
 set ::clock_tree_built 1
 set ::port_drivers_off 1
 flow_load 6_final
-read_spef $out_dir/6_final.spef
+read_spef $views/inverell_rja_$corner.spef
 
 write_timing_model -corner $corner -library_name inverell_rja_$corner \
   $views/inverell_rja_$corner.lib

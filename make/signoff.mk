@@ -37,7 +37,7 @@ bench:
 model-check:
 	$(PYTHON_EXE) model/check_model.py
 
-signoff: gds views model-check
+signoff: gds views model-check handoff
 	$(PYTHON_EXE) scripts/feed_points.py --check $(FINAL_DEF) $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/inverell_rja
 	$(MAKE) check
