@@ -14,6 +14,7 @@ set db    [ord::get_db]
 # The block's inputs meet the top's wires, whose antenna this layout can't see:
 # each input net gets a diode beside its buffer.
 set diode [$db findMaster $antenna_cell]
+set sram_diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set net [$bterm getNet]
@@ -25,6 +26,28 @@ foreach bterm [$block getBTerms] {
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
 }
+
+# The SRAM inputs are gates at the end of long nets from the arbiter and the
+# host port, and sign-off's antenna check reads ratios there that the
+# router's own check does not: each driven input gets a diode beside its pin.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [regexp {_CLK$} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    set name "sram_diode_[string map {. _ \[ _ \] {}} [$inst getName]_[[$iterm getMTerm] getName]]"
+    set cell [odb::dbInst_create $block $diode $name]
+    [$cell findITerm A] connect $net
+    set box [$iterm getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    incr sram_diodes
+  }
+}
+puts "global_route: $sram_diodes diodes at SRAM inputs"
 global_connect
 detailed_placement
 
@@ -42,7 +65,27 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+flow_sram_hold_guard
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair can hang logic on an input's own net beside its port buffer, which
+# leaves that logic to the chip's wire: such loads get a buffer again.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set logic {}
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master ne $antenna_cell && ![string match sg13g2_buf_* $master]} {
+      lappend logic $pin
+    }
+  }
+  if {[llength $logic]} {
+    puts "global_route: [$bterm getName] drives [llength $logic] logic pins, buffered again"
+    insert_buffer -buffer_cell $port_buffer -load_pins $logic -buffer_name port_buffer -net_name port_buffer
+  }
+}
 detailed_placement
 global_route -end_incremental
 

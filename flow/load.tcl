@@ -45,6 +45,23 @@ proc flow_read_sdc {} {
   }
 }
 
+# Hold uncertainty of the SRAM clock pins, for the repair alone
+proc flow_sram_hold_guard {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "flow_sram_hold_guard: no SRAM clock pins found"
+  }
+  set_clock_uncertainty -hold $::sram_hold_uncertainty [get_pins $pins]
+}
+
 proc flow_load {stage} {
   flow_read_kit
   read_db $::out_dir/$stage.odb

@@ -12,6 +12,7 @@ flow_load 3_1_cts
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+flow_sram_hold_guard
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

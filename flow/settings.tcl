@@ -188,8 +188,21 @@ set setup_margin       0.3
 # capacitance there take about 80 ps from the estimate. The worst paths end
 # at SRAM data and address pins, whose hold figure is the least certain.
 set hold_margin        0.15
+
+# The SRAMs' own hold figures are the least certain of the kit's, so their
+# data, address and enable pins are repaired against 0.15 ns of hold
+# uncertainty at the macro clock pins instead of the clock's 0.05 ns. That
+# leaves them at least 0.1 ns more than other ends, without raising the
+# margin on every other path.
+set sram_hold_uncertainty 0.15
 set slew_margin        20
-set cap_margin         20
+
+# Sign-off times the slow corner with 12% more wire capacitance than the
+# repair sees, and routing lengthens some long nets by as much again: at 20%
+# a mux that drives the records of both lanes read 311.7 fF against the
+# limit of 300 fF in sign-off.
+set cap_margin         30
+set port_buffer        sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
 # Routing
