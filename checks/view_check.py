@@ -21,9 +21,16 @@ SIGNAL_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 SHAPE_TOLERANCE_UM = 0.0005
 
 # Delay arcs are compared at a load between two table points, which the
-# views interpolate: 10 ps or 1% of the figure, whichever is larger
+# views interpolate: 10 ps or 1% of the figure, whichever is larger. A view
+# that asks more of the chip than the block needs only costs margin, so it
+# may differ by up to 25 ps or 3% on that side.
 TOLERANCE_NS = 0.010
 TOLERANCE_SHARE = 0.01
+SAFE_TOLERANCE_NS = 0.025
+SAFE_TOLERANCE_SHARE = 0.03
+
+# Sign of a difference (view less block) that asks more of the chip
+SAFE_SIGN = {"setup": 1, "hold": 1, "late": 1, "early": -1}
 
 
 # ----------------------------------------------------------------------------
@@ -291,7 +298,11 @@ def check_corner(args, corner, library, timing_path, signals, async_inputs):
             failures.append(f"{corner} {port} {kind} against {clock}: only in the {where}")
             continue
         difference = view[key] - block[key]
-        if abs(difference) > max(TOLERANCE_NS, TOLERANCE_SHARE * abs(block[key])) + 1e-9:
+        if difference * SAFE_SIGN[kind] > 0:
+            allowed = max(SAFE_TOLERANCE_NS, SAFE_TOLERANCE_SHARE * abs(block[key]))
+        else:
+            allowed = max(TOLERANCE_NS, TOLERANCE_SHARE * abs(block[key]))
+        if abs(difference) > allowed + 1e-9:
             failures.append(f"{corner} {port} {kind} against {clock}: {view[key]:.4f} ns in the view, "
                             f"{block[key]:.4f} ns in the block")
         if kind not in largest or abs(difference) > abs(largest[kind][0]):

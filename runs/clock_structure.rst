@@ -99,7 +99,7 @@ slack and the skew.
 4 Fixes kept
 ------------
 
-Three changes of the flow were kept for the release layout:
+Four changes of the flow were kept for the release layout:
 
 - The SRAM clock pins get 0.15 ns of hold uncertainty in the repair instead
   of the clock's 0.05 ns, so their data, address and enable pins are
@@ -112,5 +112,16 @@ Three changes of the flow were kept for the release layout:
 - After the hold repair at global route, every input port whose net drives
   logic beside its port buffer gets a buffer for that logic. In the release
   layout this mended ``ahb_hwdata[30]``, ``scan_in[1]`` and ``scan_mode``.
+- Every SRAM input that a cell drives gets an antenna diode beside its pin
+  before global routing, 1,224 in all. The first layout with the three
+  changes above failed sign-off's antenna check on one net, whose router
+  check had passed::
+
+      FAIL  antenna      0 of 1 items passed, 204 s
+              fail nets: 1 nets break an antenna rule: net18913 on Metal4 at u_lmk0.u_macro/A_ADDR[3] (ratio 214.39, at most 200.00)
+
+  The SRAM inputs are gates at the ends of the longest nets of the block,
+  from the arbiter and the host port in the centre, so the diodes went to
+  all of them rather than to the one net.
 
 The release layout and its sign-off are recorded in the release record.
