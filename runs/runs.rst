@@ -31,4 +31,15 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        (density, run 5's)
 9      ``routed_m4_hold.rst``      4   DRC, extra    n/a        n/a        n/a       n/a       0    2,141,671
        (run 7's layout)
+10     ``clock_structure.rst``     4   global route  +0.568     0          +0.150    2 edges   n/a  2,138,456
+       (builder's tree, 4 thr.)
+       (trunk and taps, 4 thr.)    4   global route  +0.616     0          +0.150    3 edges   n/a  2,137,007
+11     ``clock_structure.rst``     4   GDS, flow     +0.568     0          +0.118    3 edges   0    2,137,007
+       (trunk and taps)            4   sign-off      +0.442     0          +0.100    n/a       0    2,137,007
+12     ``clock_structure.rst``     4   sign-off      +0.527     0          +0.115    n/a       n/a  2,135,903
+       (builder's, margin 30%)
+13     ``clock_structure.rst``     4   sign-off      +0.435     0          +0.082    n/a       n/a  2,136,491
+       (taps, margin 30%)
+14     ``release_1_0.rst``         4   GDS, flow     +0.505     0          +0.132    0         0    2,147,187
+       (release layout)            4   sign-off      +0.372     0          +0.124    n/a       0    2,147,187
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
