@@ -121,7 +121,7 @@ wide at a pitch of 50.4 um across the whole height, which the chip grid must
 join from TopMetal2. The chip grid must cross every strap of each net with
 at least two TopMetal2 straps, at a quarter and at three quarters of the
 block height (near y = 245 um and y = 734 um), with vias at every crossing.
-The release run measured the block's static drop with exactly these
+Run 14 measured the block's static drop with exactly these
 crossings as ideal feed points (150 on ``VDD`` and 152 on ``VSS``). The
 figures are listed in the following table.
 
@@ -174,7 +174,7 @@ Result link           ``clk_core``     3.0 ns
 ====================  ===============  =============================
 
 The constraints assume a driver of the strength of ``sg13g2_buf_4`` on every
-input and 15 fF on every output. The worst slack of the release run over
+input and 15 fF on every output. The worst slack of run 14 over
 all path groups is listed in the following table. The worst setup slack in
 func at the slow corner is a recovery check of the compute reset
 (+0.299 ns); that of ``clk_core`` is +0.372 ns and that of ``clk_fabric``
