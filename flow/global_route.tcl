@@ -12,17 +12,16 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # The block's inputs meet the top's wires, whose antenna this layout can't see:
-# each input net gets a diode beside its buffer.
+# each input net gets a diode beside its pin.
 set diode [$db findMaster $antenna_cell]
 set sram_diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set net [$bterm getNet]
   if {$net eq "NULL" || ![llength [$net getITerms]]} continue
-  set load [lindex [$net getITerms] 0]
   set cell [odb::dbInst_create $block $diode "port_diode_[string map {\[ _ \] {}} [$bterm getName]]"]
   [$cell findITerm A] connect $net
-  lassign [[$load getInst] getLocation] x y
+  lassign [flow_port_point $bterm] x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
 }
@@ -63,34 +62,30 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Repair before this can move an input's buffer deep into the block or hang
+# logic on the port's net: such inputs get a buffer at the pin again, and
+# the nets behind them are repaired, those of ports under case analysis too.
+if {[llength [flow_rebuffer_ports]]} {
+  detailed_placement
+}
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 repair_timing -setup -setup_margin $setup_margin
 flow_sram_hold_guard
 repair_timing -hold -hold_margin $hold_margin
 
-# Repair can hang logic on an input's own net beside its port buffer, which
-# leaves that logic to the chip's wire: such loads get a buffer again.
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-  set logic {}
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {$master ne $antenna_cell && ![string match sg13g2_buf_* $master]} {
-      lappend logic $pin
-    }
-  }
-  if {[llength $logic]} {
-    puts "global_route: [$bterm getName] drives [llength $logic] logic pins, buffered again"
-    insert_buffer -buffer_cell $port_buffer -load_pins $logic -buffer_name port_buffer -net_name port_buffer
-  }
+# The timing repair can do so again. Those buffers only lengthen paths, so
+# hold is repaired once more and nothing else runs after it.
+if {[llength [flow_rebuffer_ports]]} {
+  detailed_placement
+  repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
 global_route -end_incremental
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement
+flow_port_guard
 
 estimate_parasitics -global_routing
 flow_save 4_global_route

@@ -62,6 +62,107 @@ proc flow_sram_hold_guard {} {
   set_clock_uncertainty -hold $::sram_hold_uncertainty [get_pins $pins]
 }
 
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Switching inputs other than the clocks
+proc flow_switching_inputs {} {
+  set bterms {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $::clock_ports || [$bterm getNet] eq "NULL"} continue
+    lappend bterms $bterm
+  }
+  return $bterms
+}
+
+# Input pins on a port's net, its antenna diode left out
+proc flow_port_loads {bterm} {
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $::antenna_cell} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Centre of a port's pin, moved inside the core, in database units
+proc flow_port_point {bterm} {
+  set block [ord::get_db_block]
+  set pin   [$bterm getBBox]
+  set core  [$block getCoreArea]
+  set inset [expr {5 * [$block getDbUnitsPerMicron]}]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $inset)}]
+  return [list $x $y]
+}
+
+# Why a port's net breaks the rule of one buffer beside the pin, or ""
+# (an input that the logic does not read has no load)
+proc flow_port_fault {bterm} {
+  set loads [flow_port_loads $bterm]
+  if {![llength $loads]} {
+    return ""
+  }
+  if {[llength $loads] != 1} {
+    return "[llength $loads] loads"
+  }
+  set inst [[lindex $loads 0] getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} {
+    return "load [$inst getName] is a $master"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [flow_port_point $bterm] px py
+  set box [$inst getBBox]
+  set reach [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)) / double($dbu)}]
+  if {$reach > $::port_buffer_reach} {
+    return [format "buffer %s %.1f um from the pin" [$inst getName] $reach]
+  }
+  return ""
+}
+
+# Gives every input that breaks the rule a new buffer at its pin, driving
+# all of the net's loads; returns the ports so mended
+proc flow_rebuffer_ports {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set mended {}
+  foreach bterm [flow_switching_inputs] {
+    set fault [flow_port_fault $bterm]
+    if {$fault eq ""} continue
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ne $::antenna_cell} {
+        lappend pins $pin
+      }
+    }
+    lassign [flow_port_point $bterm] x y
+    puts "port buffer: [$bterm getName] ($fault) gets a buffer at its pin"
+    insert_buffer -buffer_cell $::port_buffer -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name port_buffer -net_name port_buffer
+    lappend mended [$bterm getName]
+  }
+  return $mended
+}
+
+# Stops the stage where an input still breaks the rule
+proc flow_port_guard {} {
+  set faults {}
+  foreach bterm [flow_switching_inputs] {
+    set fault [flow_port_fault $bterm]
+    if {$fault ne ""} { lappend faults "[$bterm getName]: $fault" }
+  }
+  if {[llength $faults]} {
+    error "flow_port_guard: [llength $faults] inputs without one buffer beside the pin: [join $faults {; }]"
+  }
+  puts "flow_port_guard: [llength [flow_switching_inputs]] inputs, each with one buffer beside its pin"
+}
+
 proc flow_load {stage} {
   flow_read_kit
   read_db $::out_dir/$stage.odb

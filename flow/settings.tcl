@@ -204,6 +204,14 @@ set slew_margin        20
 set cap_margin         30
 set port_buffer        sg13g2_buf_2
 
+# Each switching input meets one buffer within this many microns of its pin,
+# so that the chip's driver sees one gate and a short wire. Repair moved
+# three host data buffers up to 928 um into the block, and the buffer of a
+# port under case analysis 1,743 um, which gave those pins up to 318 fF.
+# The clock ports keep the root buffers of their trees.
+set port_buffer_reach  50
+set clock_ports        {clk_core clk_fabric}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
