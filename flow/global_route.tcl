@@ -14,7 +14,6 @@ set db    [ord::get_db]
 # The block's inputs meet the top's wires, whose antenna this layout can't see:
 # each input net gets a diode beside its pin.
 set diode [$db findMaster $antenna_cell]
-set sram_diodes 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set net [$bterm getNet]
@@ -26,27 +25,6 @@ foreach bterm [$block getBTerms] {
   $cell setPlacementStatus PLACED
 }
 
-# The SRAM inputs are gates at the end of long nets from the arbiter and the
-# host port, and sign-off's antenna check reads ratios there that the
-# router's own check does not: each driven input gets a diode beside its pin.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [regexp {_CLK$} [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
-    set name "sram_diode_[string map {. _ \[ _ \] {}} [$inst getName]_[[$iterm getMTerm] getName]]"
-    set cell [odb::dbInst_create $block $diode $name]
-    [$cell findITerm A] connect $net
-    set box [$iterm getBBox]
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    incr sram_diodes
-  }
-}
-puts "global_route: $sram_diodes diodes at SRAM inputs"
 global_connect
 detailed_placement
 
@@ -80,12 +58,39 @@ if {[llength [flow_rebuffer_ports]]} {
   detailed_placement
   repair_timing -hold -hold_margin $hold_margin
 }
+
+# The SRAM inputs are gates at the end of long nets from the arbiter and the
+# host port, and sign-off's antenna check reads ratios there that the
+# router's own check does not: each driven input gets a diode beside its pin.
+# The diodes come after the repair, which would else buffer them off their
+# pins' nets.
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [regexp {_CLK$} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    set name "sram_diode_[string map {. _ \[ _ \] {}} [$inst getName]_[[$iterm getMTerm] getName]]"
+    set cell [odb::dbInst_create $block $diode $name]
+    [$cell findITerm A] connect $net
+    set box [$iterm getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    incr sram_diodes
+  }
+}
+puts "global_route: $sram_diodes diodes at SRAM inputs"
+global_connect
 detailed_placement
 global_route -end_incremental
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement
 flow_port_guard
+flow_idle_driver_guard
 
 estimate_parasitics -global_routing
 flow_save 4_global_route

@@ -163,6 +163,30 @@ proc flow_port_guard {} {
   puts "flow_port_guard: [llength [flow_switching_inputs]] inputs, each with one buffer beside its pin"
 }
 
+# Stops the stage where a cell drives only antenna diodes, as a repair can
+# leave one that buffers diodes off their net
+proc flow_idle_driver_guard {} {
+  set idle {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set loads 0
+      set diodes 0
+      foreach other [[$iterm getNet] getITerms] {
+        if {$other eq $iterm} continue
+        incr loads
+        if {[[[$other getInst] getMaster] getName] eq $::antenna_cell} { incr diodes }
+      }
+      if {$loads && $loads == $diodes} { lappend idle [$inst getName] }
+    }
+  }
+  if {[llength $idle]} {
+    error "flow_idle_driver_guard: [llength $idle] cells drive only antenna diodes: [join [lrange $idle 0 9] {, }]"
+  }
+  puts "flow_idle_driver_guard: no cell drives only antenna diodes"
+}
+
 proc flow_load {stage} {
   flow_read_kit
   read_db $::out_dir/$stage.odb
