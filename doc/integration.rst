@@ -62,20 +62,19 @@ more, which only costs margin. The views carry the 5% derates of the
 constraints in their setup and hold tables but not in their delay arcs,
 which the chip derates as it does any cell. ``rst_core_n`` has no clocked
 budget and is not compared. The largest differences of the release, view
-less block, are listed in the following table. All of them lie at
-``ahb_hwdata[30]`` (setup) and ``res_data[15]`` (clock-to-output). The
-setup of ``ahb_hwdata[30]``, whose input net the layout buffered twice, is
-10.7 to 11.3 ps lower in the slow and typical views than in the block,
-which misses the tolerance. Against the 10 ns budget of the AHB inputs
-that difference is small, but a chip that times this input to within
-12 ps must add that much.
+less block, are listed in the following table. Every figure is within its
+tolerance. The largest setup and hold differences are below 3 ps. The
+views give the result outputs a clock-to-output up to 22.7 ps
+(``res_data[15]``, slow) below the block's, within the 1% that a figure of
+3.0 ns allows, so a chip that times the result link to within 25 ps should
+add that much.
 
 ======  ===============  ===============  ===================  ===================
 Corner  Setup            Hold             Clock-to-out, late   Clock-to-out, early
 ======  ===============  ===============  ===================  ===================
-slow    -11.3 ps (miss)  +0.3 ps          -20.4 ps             -23.1 ps
-typ     -10.7 ps (miss)  +0.3 ps          -10.9 ps             -13.1 ps
-fast    -9.9 ps          +0.2 ps          -6.4 ps              -7.5 ps
+slow    +1.8 ps          +0.3 ps          -20.1 ps             -22.7 ps
+typ     +2.3 ps          +0.3 ps          -10.8 ps             -13.0 ps
+fast    +2.9 ps          +0.3 ps          -6.3 ps              -7.3 ps
 ======  ===============  ===============  ===================  ===================
 
 2 Outline and pins
@@ -110,7 +109,12 @@ Result link (``res_valid``,        195    south  Metal2  x 1,340.16 to 2,618.88 
 =================================  =====  =====  ======  ==========================
 
 ``ahb_htrans[0]`` is not read (HTRANS[1] alone tells a transfer from none),
-and its pin lies apart at x = 835.20 um. The block draws nothing on
+and its pin lies apart at x = 835.20 um. Every other input except the two
+clocks drives one buffer within 50 um of its pin, and its net, buffer and
+antenna diode load the chip's driver with at most 20.6 fF, the pin
+capacitance of ``scan_en`` in the slow view. The clock pins drive the root
+buffers of their trees, 27.0 fF (``clk_core``) and 22.0 fF
+(``clk_fabric``). The block draws nothing on
 TopMetal2 and keeps its signal wires on Metal1 to Metal5.
 
 3 Power
@@ -121,7 +125,7 @@ wide at a pitch of 50.4 um across the whole height, which the chip grid must
 join from TopMetal2. The chip grid must cross every strap of each net with
 at least two TopMetal2 straps, at a quarter and at three quarters of the
 block height (near y = 245 um and y = 734 um), with vias at every crossing.
-Run 14 measured the block's static drop with exactly these
+Run 16 measured the block's static drop with exactly these
 crossings as ideal feed points (150 on ``VDD`` and 152 on ``VSS``). The
 figures are listed in the following table.
 
@@ -130,7 +134,7 @@ Item                                Value          Run
 ==================================  =============  ===========
 Power, typical corner, workload     87.6 mW        sign-off
 of which clock network              24.5 mW        sign-off
-Static drop, ``VDD``                0.062%         sign-off
+Static drop, ``VDD``                0.063%         sign-off
 Static drop, ``VSS``                0.057%         sign-off
 ==================================  =============  ===========
 
@@ -147,17 +151,18 @@ the two lanes and the centre column (Inverell-RJA Specification, section
 8.1). The insertion delay and skew of each clock at its registers and macro
 clock pins, from the routed layout with its parasitics, are listed in the
 following table (``make check-clocks``, with the nominal extraction). The
-targets of the specification's section 8.1 are met. Sign-off reads a skew
-of 0.268 ns and a skew of 0.091 ns among the port registers. The timing
+targets of the specification's section 8.1 are met. Sign-off gives a clock
+skew figure of 0.322 ns, which it does not check against a limit and which
+is measured its own way, and a skew of 0.082 ns among the port registers. The timing
 views include the insertion delay.
 
 ==============  ======  ===================  ===================  =============
 Clock           Corner  Insertion, mean      Insertion, range     Skew
 ==============  ======  ===================  ===================  =============
-``clk_core``    slow    2.263 ns             2.138 to 2.387 ns    0.249 ns
-``clk_core``    fast    1.001 ns             0.958 to 1.041 ns    0.082 ns
-``clk_fabric``  slow    1.117 ns             1.090 to 1.138 ns    0.048 ns
-``clk_fabric``  fast    0.507 ns             0.496 to 0.516 ns    0.020 ns
+``clk_core``    slow    2.294 ns             2.168 to 2.435 ns    0.267 ns
+``clk_core``    fast    1.017 ns             0.973 to 1.064 ns    0.091 ns
+``clk_fabric``  slow    1.106 ns             1.081 to 1.125 ns    0.044 ns
+``clk_fabric``  fast    0.501 ns             0.490 to 0.510 ns    0.020 ns
 ==============  ======  ===================  ===================  =============
 
 The block's port budgets are counted from the mean arrival of its own clock
@@ -174,24 +179,24 @@ Result link           ``clk_core``     3.0 ns
 ====================  ===============  =============================
 
 The constraints assume a driver of the strength of ``sg13g2_buf_4`` on every
-input and 15 fF on every output. The worst slack of run 14 over
+input and 15 fF on every output. The worst slack of run 16 over
 all path groups is listed in the following table. The worst setup slack in
 func at the slow corner is a recovery check of the compute reset
-(+0.299 ns); that of ``clk_core`` is +0.372 ns and that of ``clk_fabric``
-+3.651 ns. The SRAM data, address and enable pins get 0.1 ns of hold margin
+(+0.354 ns); that of ``clk_core`` is +0.406 ns and that of ``clk_fabric``
++3.630 ns. The SRAM data, address and enable pins get 0.1 ns of hold margin
 of their own in the repair. Sign-off lists no SRAM pin among its worst hold
-paths, and the router reads at least +0.172 ns there at the fast corner
+paths, and the router reads at least +0.189 ns there at the fast corner
 with the fast SPEF.
 
 =====  ======  ============  ============
 Mode   Corner  Setup         Hold
 =====  ======  ============  ============
-func   slow    +0.299 ns     +0.361 ns
-func   typ     +2.101 ns     +0.224 ns
-func   fast    +2.809 ns     +0.124 ns
-shift  slow    +5.841 ns     +0.361 ns
-shift  typ     +6.516 ns     +0.224 ns
-shift  fast    +6.882 ns     +0.124 ns
+func   slow    +0.354 ns     +0.338 ns
+func   typ     +2.057 ns     +0.216 ns
+func   fast    +2.778 ns     +0.125 ns
+shift  slow    +5.893 ns     +0.338 ns
+shift  typ     +6.531 ns     +0.216 ns
+shift  fast    +6.897 ns     +0.125 ns
 =====  ======  ============  ============
 
 5 Resets and start-up
@@ -279,12 +284,14 @@ The following limits of release 1.0 concern the chip.
   with them.
 - The port budgets of the hand-off SDC name clock pins inside the block,
   which a chip-level SDC must keep or replace by its own latency figures.
-- The slow and typical views give ``ahb_hwdata[30]`` a setup 11 ps below
-  the block's own (section 1).
+- The views give the result outputs a clock-to-output up to 23 ps below
+  the block's own at the slow corner, within the view check's tolerance
+  (section 1).
 
 9 Run
 -----
 
 The figures of this document come from the layout built from the flow of
-commit 07cdde6, its whole sign-off and ``make check`` on it (Inverell-RJA
-Runs, run 14, and the release record). The densities of section 7 come from run 8.
+commit ca22ee6, its whole sign-off and ``make check`` on it (Inverell-RJA
+Runs, run 16, and the release record). The densities of section 7 come
+from run 8.

@@ -41,5 +41,9 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
 13     ``clock_structure.rst``     4   sign-off      +0.435     0          +0.082    n/a       n/a  2,136,491
        (taps, margin 30%)
 14     ``release_1_0.rst``         4   GDS, flow     +0.505     0          +0.132    0         0    2,147,187
-       (release layout)            4   sign-off      +0.372     0          +0.124    n/a       0    2,147,187
+       (first release layout)      4   sign-off      +0.372     0          +0.124    n/a       0    2,147,187
+15     ``release_1_0.rst``         4   GDS, flow     +0.509     0          +0.129    0         0    2,147,338
+       (buffer at every input)     4   sign-off      +0.401     0          +0.125    n/a       0    2,147,338
+16     ``release_1_0.rst``         4   GDS, flow     +0.546     0          +0.129    0         0    2,146,977
+       (release layout)            4   sign-off      +0.406     0          +0.125    n/a       0    2,146,977
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
