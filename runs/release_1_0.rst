@@ -88,6 +88,63 @@ repair buffers (5.9 ns of its arrival at 9.0 ns), which the README lists.
 2 Clean clone
 -------------
 
-Not run at the release commit itself: ``make signoff`` in a clean clone of
-it and ``signoff run signoff/inverell_rja.toml --release`` follow, and
-their verdicts are kept here.
+The release commit is 2691428. A clean clone of it, with ``build/`` empty,
+ran ``make signoff`` (synthesis, layout, GDS, views, model check, hand-off,
+the whole sign-off and ``make check``) at the default of 8 threads, and then
+the sign-off command's release run, both from the clone's folder. The
+final DEF was the same byte for byte as that of run 16. The GDS has the
+same size and differs in 1,384 bytes, the first of them in the library's
+date stamp; the others were not traced one by one. The lock check does not apply in the clone, because
+the locked limits are compared only where their reference copy lies beside
+the checkout; in the working checkout it passed in run 16's sign-off.
+
+``make signoff``, whose whole sign-off compared the recorded figures::
+
+    PASS  slack        36 of 36 items passed, 492 s
+    PASS  lvs          11 of 11 items passed, 1686 s
+    PASS  drc          3 of 3 items passed, 1794 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inverell_rja: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+``make check`` in the same run passed every own check (floorplan, hand-off
+SDC, views, arbiter proof, scan shift, reset X, latency, stages, fanout,
+clock figures, feed points, unit map) and every bad case failed as
+expected; ``make signoff`` ended with status 0. The hand-off folder held
+the 21 files of its manifest, each matching its SHA-256.
+
+``signoff run signoff/inverell_rja.toml --release``::
+
+    PASS  slack        36 of 36 items passed, 634 s
+    PASS  lvs          11 of 11 items passed, 1961 s
+    PASS  drc          3 of 3 items passed, 2038 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inverell_rja: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The release run found nothing open. ``.ci/run`` in another clean clone of
+the same commit, with an empty home folder, passed in 583 s.
+
+3 Views
+-------
+
+The hand-off folder of the clean clone holds the following views (bytes).
+
+=================================  ===========
+File                               Size
+=================================  ===========
+``inverell_rja.gds``               125,538,638
+``inverell_rja.lef``               129,109
+``inverell_rja_slow.lib``          878,357
+``inverell_rja_typ.lib``           886,043
+``inverell_rja_fast.lib``          889,324
+``inverell_rja.v``                 13,110,950
+``inverell_rja_physical.v``        24,076,103
+``inverell_rja_slow.spef``         152,513,634
+``inverell_rja_typ.spef``          148,425,546
+``inverell_rja_fast.spef``         142,251,422
+``inverell_rja_func.sdc``          136,355
+``inverell_rja_shift.sdc``         136,523
+``inverell_rja_scan_chains.txt``   766,209
+=================================  ===========
