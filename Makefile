@@ -91,7 +91,7 @@ synth: $(SYNTH_NETLIST)
 # Layout stages
 # ----------------------------------------------------------------------------
 
-FLOW_COMMON = flow/load.tcl flow/settings.tcl $(PNR_HOOKS) $(SDC_FILES)
+FLOW_COMMON = flow/load.tcl flow/trees.tcl flow/settings.tcl $(PNR_HOOKS) $(SDC_FILES)
 
 # Stage name, script, stamp and database of the stage before
 STAGES = \

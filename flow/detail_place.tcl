@@ -7,6 +7,10 @@ source [file join [file dirname [info script]] load.tcl]
 
 flow_load 2_2_scan_stitch
 
+# Trees for the reset and tie nets, in place of the timed placement's strings
+flow_build_trees
+flow_tree_guard
+
 # A buffer at every switching port
 buffer_ports
 estimate_parasitics -placement

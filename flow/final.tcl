@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 flow_load 6_1_fill
 flow_port_guard
 flow_idle_driver_guard
+flow_tree_guard
 
 set physical_cells [concat $fill_cells $antenna_cell]
 

@@ -87,10 +87,12 @@ global_connect
 detailed_placement
 global_route -end_incremental
 
+flow_hold_trees 0
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_placement
 flow_port_guard
 flow_idle_driver_guard
+flow_tree_guard
 
 estimate_parasitics -global_routing
 flow_save 4_global_route

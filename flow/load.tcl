@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] trees.tcl]
 if {[info exists env(FLOW_HOOKS)] && $env(FLOW_HOOKS) ne ""} {
   source $env(FLOW_HOOKS)
 }
@@ -33,12 +34,41 @@ proc flow_read_kit {} {
   }
 }
 
+# The platform's RC script gives each via a tenth of the resistance that the
+# kit's technology LEF states, and the database keeps it, so that the
+# estimates and the extraction of the flow would see vias ten times too
+# light. Sign-off extracts with the LEF's values, and so does the flow: each
+# cut layer gets its LEF resistance again.
+proc flow_cut_resistance {} {
+  set source [open $::tech_lef r]
+  set layer ""
+  set type ""
+  set found 0
+  while {[gets $source line] >= 0} {
+    set words [regexp -all -inline {[^\s;]+} $line]
+    switch -- [lindex $words 0] {
+      LAYER { set layer [lindex $words 1]; set type "" }
+      TYPE { set type [lindex $words 1] }
+      END { if {[lindex $words 1] eq $layer} { set layer "" } }
+      RESISTANCE {
+        if {$layer ne "" && $type eq "CUT" && [string is double -strict [lindex $words 1]]} {
+          set_layer_rc -via $layer -resistance [expr {[lindex $words 1] / 1000.0}]
+          incr found
+        }
+      }
+    }
+  }
+  close $source
+  if {$found == 0} { error "flow_cut_resistance: no cut resistance in $::tech_lef" }
+}
+
 # The flow times the func mode with the test pins free, which also covers the
 # shift paths for hold. After the tree the port budgets follow its latency.
 proc flow_read_sdc {} {
   set ::scan_pins_free 1
   read_sdc $::env(FLOW_SDC)
   source $::platform_dir/setRC.tcl
+  flow_cut_resistance
   set_dont_use $::dont_use
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -163,6 +163,24 @@ set place_pad_global   1
 set place_pad_detail   0
 
 # ----------------------------------------------------------------------------
+# Reset and tie trees (trees.tcl)
+# ----------------------------------------------------------------------------
+
+# Nets with this many reset pins and more get a tree of their own: the
+# compute reset (about 2,000 loads) and the tie net of the registers without
+# a reset (about 11,800). The fanout is the kit's limit.
+set tree_min_sinks   64
+set tree_fanout      8
+# Repeaters by level from the leaves; the last also serves every higher
+# level and the root
+set tree_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_inverter    sg13g2_inv_4
+
+# A tree of 2,000 loads takes four levels, and the repair may add repeaters
+# on its longest wires; the strings of the timed placement took up to 31
+set tree_max_depth   12
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,292 @@
+# ============================================================================
+# trees.tcl
+# Distribution trees of the resets and of the tie cells that hold the reset
+# pins of the registers without a reset
+# ============================================================================
+
+# Every register of the kit has a reset pin. A reset reaches its registers
+# through one net from its synchronizer, and the registers without a reset
+# hold the pin through one net from a tie cell. The timed placement buffers
+# both nets as it meets them, in strings of up to 18 repeaters, and the
+# timing repair later lengthens the reset's strings to 31 across the strip.
+# These procedures give each such net a tree instead: its loads are split by
+# position into clusters of at most $tree_fanout, each cluster gets a
+# repeater at its centre, and the repeaters are clustered again up to one
+# root repeater beside the driver's net. A tie net gets a tie cell at the
+# centre of each cluster and no repeater. The trees' cells and nets are kept
+# from the repair, which would else string them again, until the timing
+# repair at global routing is done; the antenna repair may then add diodes.
+
+proc flow_tree_is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
+}
+
+proc flow_tree_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc flow_tree_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc flow_tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# Nets that drive reset pins through repeaters, walked back to the first net
+# that a cell other than a repeater drives; a port's net is left out, since
+# the port keeps the buffer of its own rule
+proc flow_tree_roots {} {
+  set block [ord::get_db_block]
+  array set root {}
+  set roots {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ne "RESET_B" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set walked {}
+      while {![info exists root([$net getName])]} {
+        lappend walked [$net getName]
+        set driver [flow_tree_driver $net]
+        if {$driver eq "NULL" || ![flow_tree_is_repeater $driver]} {
+          set root([$net getName]) [expr {$driver eq "NULL" ? "" : [$net getName]}]
+          if {$driver ne "NULL"} { lappend roots [$net getName] }
+          break
+        }
+        set net [[flow_tree_input $driver] getNet]
+      }
+      foreach name $walked { set root($name) $root([$net getName]) }
+    }
+  }
+  return [lsort -unique $roots]
+}
+
+# Loads of a root net below its repeaters: a list of {iterm parity}, the
+# repeaters and their nets; an error where a port or a fixed cell hangs on
+# the repeaters
+proc flow_tree_walk {net} {
+  set sinks {}
+  set repeaters {}
+  set nets {}
+  set stack [list [list $net 0]]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] here parity
+    set stack [lrange $stack 0 end-1]
+    if {$here ne $net} {
+      lappend nets $here
+      if {[llength [$here getBTerms]]} {
+        error "flow_tree_walk: port on [$here getName] below [$net getName]"
+      }
+    }
+    foreach iterm [$here getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[flow_tree_is_repeater $inst] && [$inst isPlaced] && ![$inst isFixed] && ![$inst isDoNotTouch]} {
+        lappend repeaters $inst
+        set next $parity
+        if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} { set next [expr {1 - $parity}] }
+        lappend stack [list [[flow_tree_output $inst] getNet] $next]
+      } else {
+        lappend sinks [list $iterm $parity]
+      }
+    }
+  }
+  return [list $sinks $repeaters $nets]
+}
+
+# Splits nodes {x y object name} across their longer side until each part
+# holds at most $limit, with whole clusters of $limit on the first side of
+# each cut so that the parts come out full; the order of equal positions
+# follows the names
+proc flow_tree_split {nodes limit} {
+  if {[llength $nodes] <= $limit} { return [list $nodes] }
+  set xs [lmap node $nodes { lindex $node 0 }]
+  set ys [lmap node $nodes { lindex $node 1 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+                  ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set sorted [lsort -integer -index $axis [lsort -index 3 $nodes]]
+  set clusters [expr {([llength $sorted] + $limit - 1) / $limit}]
+  set half [expr {$limit * (($clusters + 1) / 2)}]
+  return [concat [flow_tree_split [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [flow_tree_split [lrange $sorted $half end] $limit]]
+}
+
+proc flow_tree_centre {nodes} {
+  set x 0
+  set y 0
+  foreach node $nodes {
+    set x [expr {$x + [lindex $node 0]}]
+    set y [expr {$y + [lindex $node 1]}]
+  }
+  return [list [expr {$x / [llength $nodes]}] [expr {$y / [llength $nodes]}]]
+}
+
+# A new cell at a point of the core, placed for the legaliser
+proc flow_tree_cell {master name point} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} { error "flow_tree_cell: cannot create $name" }
+  set core [$block getCoreArea]
+  set x [expr {min(max([lindex $point 0], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max([lindex $point 1], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc flow_tree_node {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y $iterm "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Builds the tree of one polarity: returns the input of its root repeater,
+# or connects tie cells where the root is a constant
+proc flow_tree_build {prefix nodes tie} {
+  set block [ord::get_db_block]
+  set level 0
+  while {1} {
+    set groups [flow_tree_split $nodes $::tree_fanout]
+    set next {}
+    set index 0
+    foreach group $groups {
+      set name ${prefix}_${level}_$index
+      if {$tie ne ""} {
+        set master $tie
+      } else {
+        set master [lindex $::tree_buffers [expr {min($level, [llength $::tree_buffers] - 1)}]]
+        if {[llength $groups] == 1} { set master [lindex $::tree_buffers end] }
+      }
+      set inst [flow_tree_cell $master $name [flow_tree_centre $group]]
+      set net [odb::dbNet_create $block $name]
+      [flow_tree_output $inst] connect $net
+      foreach node $group { [lindex $node 2] connect $net }
+      if {$tie eq ""} { lappend next [flow_tree_node [flow_tree_input $inst]] }
+      incr index
+    }
+    puts [format "tree %s: level %d, %d cells of %s" $prefix $level [llength $groups] $master]
+    if {$tie ne "" || [llength $next] == 1} { return [lindex $next 0 2] }
+    set nodes $next
+    incr level
+  }
+}
+
+# Rebuilds every root net with at least $tree_min_sinks loads
+proc flow_build_trees {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name [flow_tree_roots] {
+    set net [$block findNet $name]
+    lassign [flow_tree_walk $net] sinks repeaters nets
+    if {[llength $sinks] < $::tree_min_sinks} continue
+    set driver [flow_tree_driver $net]
+    set master [[$driver getMaster] getName]
+    set constant [string match sg13g2_tie* $master]
+    set prefix [expr {$constant ? "tie_tree" : "reset_tree"}][incr count]
+    puts "tree $prefix: net $name of $master, [llength $sinks] loads, [llength $repeaters] repeaters removed"
+    set nodes(0) {}
+    set nodes(1) {}
+    foreach sink $sinks {
+      lassign $sink iterm parity
+      lappend nodes($parity) [flow_tree_node $iterm]
+      $iterm disconnect
+    }
+    foreach inst $repeaters { odb::dbInst_destroy $inst }
+    foreach other $nets { odb::dbNet_destroy $other }
+    if {$constant} {
+      # Each cluster gets its own tie cell of the value that it sees
+      set value [expr {$master eq "sg13g2_tiehi"}]
+      foreach parity {0 1} {
+        if {![llength $nodes($parity)]} continue
+        flow_tree_build ${prefix}_$parity $nodes($parity) \
+          [expr {($value ^ $parity) ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      continue
+    }
+    foreach parity {0 1} {
+      if {![llength $nodes($parity)]} continue
+      if {!$parity} {
+        [flow_tree_build ${prefix}_$parity $nodes($parity) ""] connect $net
+        continue
+      }
+      # Loads that saw the inverted reset get an inverter, with a tree of
+      # their own behind it where they are more than one cluster
+      set inst [flow_tree_cell $::tree_inverter ${prefix}_invert [flow_tree_centre $nodes(1)]]
+      set inverted [odb::dbNet_create $block ${prefix}_invert]
+      [flow_tree_output $inst] connect $inverted
+      [flow_tree_input $inst] connect $net
+      if {[llength $nodes(1)] <= $::tree_fanout} {
+        foreach node $nodes(1) { [lindex $node 2] connect $inverted }
+      } else {
+        [flow_tree_build ${prefix}_$parity $nodes($parity) ""] connect $inverted
+      }
+    }
+  }
+  flow_hold_trees 1
+  puts "flow_build_trees: $count nets rebuilt"
+}
+
+# Depth of the deepest repeater string below each root net
+proc flow_tree_depth {net} {
+  set deepest 0
+  set stack [list [list $net 0]]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] here depth
+    set stack [lrange $stack 0 end-1]
+    set deepest [expr {max($deepest, $depth)}]
+    foreach iterm [$here getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[flow_tree_is_repeater $inst]} {
+        lappend stack [list [[flow_tree_output $inst] getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $deepest
+}
+
+# Stops the stage where a reset or tie net reaches its reset pins through
+# more than $tree_max_depth repeaters
+proc flow_tree_guard {} {
+  set block [ord::get_db_block]
+  set faults {}
+  set worst 0
+  foreach name [flow_tree_roots] {
+    set depth [flow_tree_depth [$block findNet $name]]
+    set worst [expr {max($worst, $depth)}]
+    if {$depth > $::tree_max_depth} { lappend faults "$name $depth" }
+  }
+  if {[llength $faults]} {
+    error "flow_tree_guard: [llength $faults] reset nets reach their pins through more than $::tree_max_depth repeaters: [join $faults {, }]"
+  }
+  puts "flow_tree_guard: every reset net within $::tree_max_depth repeaters (deepest $worst)"
+}
+
+# Keeps the trees' cells and nets from the repair (1), or frees them for the
+# antenna repair and later edits (0)
+proc flow_hold_trees {held} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(reset|tie)_tree\d} [$inst getName]]} { $inst setDoNotTouch $held; incr count }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^(reset|tie)_tree\d} [$net getName]]} { $net setDoNotTouch $held; incr count }
+  }
+  puts "flow_hold_trees: $count cells and nets of the trees [expr {$held ? {held} : {freed}}]"
+}
