@@ -12,6 +12,12 @@ CHECK_CASES = tests/cases
 CHECK_STAGE  ?= $(if $(wildcard $(BUILD)/6_final.odb),6_final,2_3_detail_place)
 CHECK_ODB     = $(BUILD)/$(CHECK_STAGE).odb
 CHECK_SPEF    = $(wildcard $(BUILD)/$(CHECK_STAGE).spef)
+
+# Parasitics of each corner of the routed layout, extracted as the views are
+# timed (flow/corner_spef.tcl, make views), for the stage report at the slow
+# corner and the clock figures at both
+CHECK_SLOW_SPEF    = $(if $(filter 6_final,$(CHECK_STAGE)),$(VIEWS_DIR)/inverell_rja_slow.spef,$(CHECK_SPEF))
+CHECK_CORNER_SPEFS = $(if $(filter 6_final,$(CHECK_STAGE)),$(foreach corner,slow fast,$(corner)=$(VIEWS_DIR)/inverell_rja_$(corner).spef))
 CHECK_CHAINS  = $(BUILD)/reports/scan_chains.txt
 
 # Kit models: the cells, for netlists and the RTL's clock gates, and the SRAMs
@@ -40,7 +46,7 @@ check-latency:
 	  --vectors $(CHECK_CASES)/workload --out $(CHECK_OUT)/latency
 
 check-stages:
-	$(PYTHON_EXE) checks/stage_report.py --odb $(CHECK_ODB) --spef '$(CHECK_SPEF)' \
+	$(PYTHON_EXE) checks/stage_report.py --odb $(CHECK_ODB) --spef '$(CHECK_SLOW_SPEF)' \
 	  --multipliers $(LANE_MULTIPLIERS) --router '$(CHECK_PNR)' --out $(CHECK_OUT)/stages
 
 check-fanout:
@@ -50,7 +56,7 @@ check-feed-points:
 	$(PYTHON_EXE) scripts/feed_points.py --check $(BUILD)/6_final.def signoff/inverell_rja.toml
 
 check-clocks:
-	$(PYTHON_EXE) checks/clock_figures.py --odb $(CHECK_ODB) --spef '$(CHECK_SPEF)' \
+	$(PYTHON_EXE) checks/clock_figures.py --odb $(CHECK_ODB) --spef $(CHECK_CORNER_SPEFS) \
 	  --router '$(CHECK_PNR)' --out $(CHECK_OUT)/clocks
 
 # ----------------------------------------------------------------------------
@@ -96,6 +102,10 @@ check-clocks-case:
 	@$(EXPECT_FAILURE) --expected $(CHECK_CASES)/clock_figures/expected.txt --log $(CHECK_OUT)/cases/clock_figures.log -- \
 	  $(PYTHON_EXE) checks/clock_figures.py --netlist $(CHECK_CASES)/clock_figures/no_tree.v \
 	  --sdc $(CHECK_CASES)/clock_figures/clocks.sdc --router '$(CHECK_PNR)' --out $(CHECK_OUT)/cases/clock_figures
+	@$(EXPECT_FAILURE) --expected $(CHECK_CASES)/clock_figures/over_targets/expected.txt \
+	  --log $(CHECK_OUT)/cases/clock_figures_over.log -- \
+	  $(PYTHON_EXE) checks/clock_figures.py --figures $(CHECK_CASES)/clock_figures/over_targets/slow.txt \
+	  $(CHECK_CASES)/clock_figures/over_targets/fast.txt --out $(CHECK_OUT)/cases/clock_figures_over
 
 check-feed-points-case:
 	@mkdir -p $(CHECK_OUT)/cases

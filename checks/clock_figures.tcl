@@ -16,8 +16,13 @@ set parasitics [check_read_parasitics]
 # Latency counts along the built tree, or is missing before it
 set_propagated_clock [all_clocks]
 
+# The targets of the specification's section 8.1 count on-chip variation
+# apart, so the figures take nominal delays, as sign-off's clock figures do
+set_timing_derate -late  1.0 -cell_delay -net_delay
+set_timing_derate -early 1.0 -cell_delay -net_delay
+
 set report [open [check_env CHECK_REPORT clock_figures.txt] w]
-puts $report "# clock figures: corner $corner, parasitics $parasitics, tree [expr {$clocks eq {propagated} ? {built} : {missing}}], design $source"
+puts $report "# clock figures: corner $corner, parasitics $parasitics, tree [expr {$clocks eq {propagated} ? {built} : {missing}}], design $source, delays nominal"
 
 # ----------------------------------------------------------------------------
 # Utilization
