@@ -11,8 +11,9 @@ flow_load 2_2_scan_stitch
 flow_build_trees
 flow_tree_guard
 
-# A buffer at every switching port
-buffer_ports
+# A buffer at every switching input, and one of its own at every output
+buffer_ports -inputs
+flow_rebuffer_outputs
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 

@@ -44,7 +44,7 @@ global_route -start_incremental
 # Repair before this can move an input's buffer deep into the block or hang
 # logic on the port's net: such inputs get a buffer at the pin again, and
 # the nets behind them are repaired, those of ports under case analysis too.
-if {[llength [flow_rebuffer_ports]]} {
+if {[llength [concat [flow_rebuffer_ports] [flow_rebuffer_outputs]]]} {
   detailed_placement
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
@@ -54,7 +54,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # The timing repair can do so again. Those buffers only lengthen paths, so
 # hold is repaired once more and nothing else runs after it.
-if {[llength [flow_rebuffer_ports]]} {
+if {[llength [concat [flow_rebuffer_ports] [flow_rebuffer_outputs]]]} {
   detailed_placement
   repair_timing -hold -hold_margin $hold_margin
 }

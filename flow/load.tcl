@@ -180,17 +180,86 @@ proc flow_rebuffer_ports {} {
   return $mended
 }
 
-# Stops the stage where an input still breaks the rule
+# Driven outputs
+proc flow_driven_outputs {} {
+  set bterms {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    lappend bterms $bterm
+  }
+  return $bterms
+}
+
+# Why an output breaks the rule of one output buffer beside its pin, or ""
+proc flow_output_fault {bterm} {
+  set net [$bterm getNet]
+  set inst [[$net getFirstOutput] getInst]
+  set master [[$inst getMaster] getName]
+  if {$master ne $::output_buffer} {
+    return "driver [$inst getName] is a $master"
+  }
+  if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 1} {
+    return "its net has other loads"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [flow_port_point $bterm] px py
+  set box [$inst getBBox]
+  set reach [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)) / double($dbu)}]
+  if {$reach > $::port_buffer_reach} {
+    return [format "buffer %s %.1f um from the pin" [$inst getName] $reach]
+  }
+  return ""
+}
+
+# Gives every output that breaks the rule a new buffer at its pin, which
+# drives the port alone: the driver and any loads inside the block move to a
+# net of their own. Each output buffer is kept from the repair. Returns the
+# ports so mended.
+proc flow_rebuffer_outputs {} {
+  set block [ord::get_db_block]
+  set mended {}
+  foreach bterm [flow_driven_outputs] {
+    set fault [flow_output_fault $bterm]
+    if {$fault ne ""} {
+      set net  [$bterm getNet]
+      set name output_buffer_[string map {[ _ ] {}} [$bterm getName]]
+      for {set index 1} {[$block findInst $name] ne "NULL" || [$block findNet ${name}_in] ne "NULL"} {incr index} {
+        set name output_buffer_[string map {[ _ ] {}} [$bterm getName]]_$index
+      }
+      puts "output buffer: [$bterm getName] ($fault) gets a buffer at its pin"
+      set inner [odb::dbNet_create $block ${name}_in]
+      foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      set inst [flow_tree_cell $::output_buffer $name [flow_port_point $bterm]]
+      [flow_tree_input $inst] connect $inner
+      [flow_tree_output $inst] connect $net
+      lappend mended [$bterm getName]
+    }
+    [[[$bterm getNet] getFirstOutput] getInst] setDoNotTouch 1
+  }
+  return $mended
+}
+
+# Stops the stage where an input or output still breaks its rule
 proc flow_port_guard {} {
   set faults {}
   foreach bterm [flow_switching_inputs] {
     set fault [flow_port_fault $bterm]
     if {$fault ne ""} { lappend faults "[$bterm getName]: $fault" }
   }
-  if {[llength $faults]} {
-    error "flow_port_guard: [llength $faults] inputs without one buffer beside the pin: [join $faults {; }]"
+  foreach bterm [flow_driven_outputs] {
+    set fault [flow_output_fault $bterm]
+    if {$fault ne ""} { lappend faults "[$bterm getName]: $fault" }
   }
-  puts "flow_port_guard: [llength [flow_switching_inputs]] inputs, each with one buffer beside its pin"
+  if {[llength $faults]} {
+    error "flow_port_guard: [llength $faults] ports without one buffer beside the pin: [join $faults {; }]"
+  }
+  puts "flow_port_guard: [llength [flow_switching_inputs]] inputs and [llength [flow_driven_outputs]] outputs, each with one buffer beside its pin"
 }
 
 # Stops the stage where a cell drives only antenna diodes, as a repair can

@@ -230,6 +230,12 @@ set port_buffer        sg13g2_buf_2
 set port_buffer_reach  50
 set clock_ports        {clk_core clk_fabric}
 
+# Each output is driven by a buffer of this cell within the same reach of its
+# pin, kept from the repair. The hold repair had turned the output buffers of
+# the result link into delay cells, whose clock-to-output the timing views
+# gave up to 36 ps below the block's.
+set output_buffer      sg13g2_buf_4
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

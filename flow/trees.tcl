@@ -172,7 +172,7 @@ proc flow_tree_build {prefix nodes tie} {
         if {[llength $groups] == 1} { set master [lindex $::tree_buffers end] }
       }
       set inst [flow_tree_cell $master $name [flow_tree_centre $group]]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       [flow_tree_output $inst] connect $net
       foreach node $group { [lindex $node 2] connect $net }
       if {$tie eq ""} { lappend next [flow_tree_node [flow_tree_input $inst]] }
@@ -228,7 +228,7 @@ proc flow_build_trees {} {
       # Loads that saw the inverted reset get an inverter, with a tree of
       # their own behind it where they are more than one cluster
       set inst [flow_tree_cell $::tree_inverter ${prefix}_invert [flow_tree_centre $nodes(1)]]
-      set inverted [odb::dbNet_create $block ${prefix}_invert]
+      set inverted [odb::dbNet_create $block ${prefix}_invert_net]
       [flow_tree_output $inst] connect $inverted
       [flow_tree_input $inst] connect $net
       if {[llength $nodes(1)] <= $::tree_fanout} {
