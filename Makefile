@@ -151,12 +151,24 @@ floorplan-check: $(BUILD)/2_3_detail_place.odb
 # The check must fail on settings that break the plan, with these messages
 FLOORPLAN_CASE = tests/cases/floorplan_bad_settings
 
+# and on a layout whose chain 1 ends on what looks like a synchronizer stage
+FLOORPLAN_SYNC_CASE = tests/cases/floorplan_sync_end
+
 floorplan-check-case: $(BUILD)/2_3_detail_place.odb
 	@! $(PYTHON_EXE) flow/check_floorplan.py --def $(BUILD)/2_3_detail_place.def \
 	  --settings $(FLOORPLAN_CASE)/settings.tcl --chains $(BUILD)/reports/scan_chains.txt \
 	  $(addprefix --lef ,$(LEF_FILES)) > $(LOGS)/floorplan_case.log 2>&1
 	@grep "FAIL setting" $(LOGS)/floorplan_case.log | diff $(FLOORPLAN_CASE)/expected.txt -
 	@echo "floorplan-check-case: the bad settings fail as expected"
+	@sed -f $(FLOORPLAN_SYNC_CASE)/def.sed $(BUILD)/2_3_detail_place.def > $(LOGS)/floorplan_sync_end.def
+	@! cmp -s $(BUILD)/2_3_detail_place.def $(LOGS)/floorplan_sync_end.def \
+	  || { echo "floorplan-check-case: def.sed changed nothing"; exit 1; }
+	@! $(PYTHON_EXE) flow/check_floorplan.py --def $(LOGS)/floorplan_sync_end.def \
+	  --area $(BUILD)/reports/floorplan_area.txt \
+	  --settings flow/settings.tcl --chains $(BUILD)/reports/scan_chains.txt \
+	  $(addprefix --lef ,$(LEF_FILES)) > $(LOGS)/floorplan_sync_end.log 2>&1
+	@grep "FAIL" $(LOGS)/floorplan_sync_end.log | diff $(FLOORPLAN_SYNC_CASE)/expected.txt -
+	@echo "floorplan-check-case: the chain that ends on a synchronizer stage fails as expected"
 
 # ----------------------------------------------------------------------------
 # Main targets

@@ -394,6 +394,23 @@ def source_register(net):
     return None, inverted
 
 
+def tied(net):
+    for _ in range(8):
+        if net not in driver or driver[net][0] == "PIN":
+            return False
+        source = driver[net][0]
+        master = components[source]["master"]
+        if master.startswith("sg13g2_tie"):
+            return True
+        if not master.startswith("sg13g2_buf_"):
+            return False
+        net = pin_net.get((source, "A"))
+    return False
+
+
+# A first synchronizer stage samples the other domain, an asynchronous input,
+# or a constant under a reset of its own (a reset synchronizer). A register
+# whose data and reset are both tied holds a constant and samples nothing.
 def first_stage(inst, domain):
     net = pin_net.get((inst, "D"))
     for _ in range(8):
@@ -404,7 +421,7 @@ def first_stage(inst, domain):
             return pin in sync_sources
         master = components[source]["master"]
         if master.startswith("sg13g2_tie"):
-            return True
+            return not tied(pin_net.get((inst, "RESET_B")))
         if is_flop(source):
             return clock_port(source) != domain
         if not master.startswith("sg13g2_buf_"):
