@@ -131,6 +131,18 @@ proc flow_port_point {bterm} {
   return [list $x $y]
 }
 
+# Why a port's buffer lies beyond the reach of its pin, or ""
+proc flow_reach_fault {bterm inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [flow_port_point $bterm] px py
+  set box [$inst getBBox]
+  set reach [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)) / double($dbu)}]
+  if {$reach > $::port_buffer_reach} {
+    return [format "buffer %s %.1f um from the pin" [$inst getName] $reach]
+  }
+  return ""
+}
+
 # Why a port's net breaks the rule of one buffer beside the pin, or ""
 # (an input that the logic does not read has no load)
 proc flow_port_fault {bterm} {
@@ -146,14 +158,7 @@ proc flow_port_fault {bterm} {
   if {![string match sg13g2_buf_* $master]} {
     return "load [$inst getName] is a $master"
   }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [flow_port_point $bterm] px py
-  set box [$inst getBBox]
-  set reach [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)) / double($dbu)}]
-  if {$reach > $::port_buffer_reach} {
-    return [format "buffer %s %.1f um from the pin" [$inst getName] $reach]
-  }
-  return ""
+  return [flow_reach_fault $bterm $inst]
 }
 
 # Gives every input that breaks the rule a new buffer at its pin, driving
@@ -203,14 +208,7 @@ proc flow_output_fault {bterm} {
   if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 1} {
     return "its net has other loads"
   }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [flow_port_point $bterm] px py
-  set box [$inst getBBox]
-  set reach [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)) / double($dbu)}]
-  if {$reach > $::port_buffer_reach} {
-    return [format "buffer %s %.1f um from the pin" [$inst getName] $reach]
-  }
-  return ""
+  return [flow_reach_fault $bterm $inst]
 }
 
 # Gives every output that breaks the rule a new buffer at its pin, which
