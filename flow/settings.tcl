@@ -208,11 +208,13 @@ set setup_margin       0.3
 set hold_margin        0.15
 
 # The SRAMs' own hold figures are the least certain of the kit's, so their
-# data, address and enable pins are repaired against 0.15 ns of hold
-# uncertainty at the macro clock pins instead of the clock's 0.05 ns. That
-# leaves them at least 0.1 ns more than other ends, without raising the
-# margin on every other path.
-set sram_hold_uncertainty 0.15
+# data, address and enable pins are repaired against 0.20 ns of hold
+# uncertainty at the macro clock pins instead of the clock's 0.05 ns, which
+# keeps at least 0.1 ns of hold slack there at sign-off without raising the
+# margin on every other path. With the vias at the technology LEF's
+# resistance, 0.15 ns left an address pin of u_pose0 at +0.097 ns (run 19);
+# 0.20 ns left no SRAM pin among sign-off's worst (+0.117 ns, run 21).
+set sram_hold_uncertainty 0.20
 set slew_margin        20
 
 # Sign-off times the slow corner with 12% more wire capacitance than the
