@@ -6,7 +6,7 @@ IHP SG13G2, placed between the bundle-adjustment solver (north) and the
 normal-equation accumulator (south). It runs a 133.33 MHz compute clock and
 a 50 MHz AHB-Lite fabric clock and holds six SRAM macros. This document is
 its datasheet for the top-level owner: views, outline and pins, power,
-clocks and timing, resets, scan, fill and the known limits of release 1.0.
+clocks and timing, resets, scan, fill and the known limits of the layout.
 The ports and registers are given in the Inverell-RJA Interface. Every
 figure below comes from the run named in section 9.
 
@@ -41,7 +41,9 @@ File                               View                               Note
 
 Each Liberty view is written from the routed layout in a session with only
 its own corner loaded, and timed with the parasitics of that corner, so that
-the fast view carries the fast clock-to-output. The hand-off SDC is written
+the fast view carries the fast clock-to-output. Every SPEF is extracted with
+the kit's rules and the via resistance of the technology LEF, as sign-off
+extracts the layout; the views of release 1.0 had vias at a tenth of it. The hand-off SDC is written
 from the final database with the port budgets, exceptions and case analysis
 resolved to numbers, and needs no file of the sign-off installation. A port
 budget is referenced to the clock pin of the port register nearest the mean
@@ -61,20 +63,21 @@ less of the chip than the block needs, and within 25 ps or 3% where it asks
 more, which only costs margin. The views carry the 5% derates of the
 constraints in their setup and hold tables but not in their delay arcs,
 which the chip derates as it does any cell. ``rst_core_n`` has no clocked
-budget and is not compared. The largest differences of the release, view
+budget and is not compared. The largest differences of run 21, view
 less block, are listed in the following table. Every figure is within its
-tolerance. The largest setup and hold differences are below 3 ps. The
-views give the result outputs a clock-to-output up to 22.7 ps
-(``res_data[15]``, slow) below the block's, within the 1% that a figure of
-3.0 ns allows, so a chip that times the result link to within 25 ps should
-add that much.
+tolerance but the hold of ``rst_fabric_n``: the views ask a hold of
+-2.300 ns against ``clk_fabric`` at the slow corner where the block needs
+-2.667 ns, 0.37 ns more than needed (section 8). The largest setup
+difference is 2.1 ps and the largest clock-to-output difference 9.5 ps
+(``res_data[107]``, slow), since every output has a buffer of its own beside
+its pin.
 
 ======  ===============  ===============  ===================  ===================
 Corner  Setup            Hold             Clock-to-out, late   Clock-to-out, early
 ======  ===============  ===============  ===================  ===================
-slow    +1.8 ps          +0.3 ps          -20.1 ps             -22.7 ps
-typ     +2.3 ps          +0.3 ps          -10.8 ps             -13.0 ps
-fast    +2.9 ps          +0.3 ps          -6.3 ps              -7.3 ps
+slow    +0.7 ps          +367.5 ps        -9.5 ps              -8.4 ps
+typ     +1.2 ps          +194.2 ps        -5.3 ps              -4.6 ps
+fast    +2.1 ps          +113.7 ps        -2.6 ps              -2.7 ps
 ======  ===============  ===============  ===================  ===================
 
 2 Outline and pins
@@ -111,10 +114,11 @@ Result link (``res_valid``,        195    south  Metal2  x 1,340.16 to 2,618.88 
 ``ahb_htrans[0]`` is not read (HTRANS[1] alone tells a transfer from none),
 and its pin lies apart at x = 835.20 um. Every other input except the two
 clocks drives one buffer within 50 um of its pin, and its net, buffer and
-antenna diode load the chip's driver with at most 20.6 fF, the pin
+antenna diode load the chip's driver with at most 12.3 fF, the pin
 capacitance of ``scan_en`` in the slow view. The clock pins drive the root
-buffers of their trees, 27.0 fF (``clk_core``) and 22.0 fF
-(``clk_fabric``). The block draws nothing on
+buffers of their trees, 30.1 fF (``clk_core``) and 19.9 fF
+(``clk_fabric``). Every output is driven by an ``sg13g2_buf_4`` of its own
+within 50 um of its pin. The block draws nothing on
 TopMetal2 and keeps its signal wires on Metal1 to Metal5.
 
 3 Power
@@ -125,17 +129,17 @@ wide at a pitch of 50.4 um across the whole height, which the chip grid must
 join from TopMetal2. The chip grid must cross every strap of each net with
 at least two TopMetal2 straps, at a quarter and at three quarters of the
 block height (near y = 245 um and y = 734 um), with vias at every crossing.
-Run 16 measured the block's static drop with exactly these
+Run 21 measured the block's static drop with exactly these
 crossings as ideal feed points (150 on ``VDD`` and 152 on ``VSS``). The
 figures are listed in the following table.
 
 ==================================  =============  ===========
 Item                                Value          Run
 ==================================  =============  ===========
-Power, typical corner, workload     87.6 mW        sign-off
-of which clock network              24.5 mW        sign-off
-Static drop, ``VDD``                0.063%         sign-off
-Static drop, ``VSS``                0.057%         sign-off
+Power, typical corner, workload     87.3 mW        sign-off
+of which clock network              24.3 mW        sign-off
+Static drop, ``VDD``                0.077%         sign-off
+Static drop, ``VSS``                0.050%         sign-off
 ==================================  =============  ===========
 
 The limit of 3% per rail is shared with the chip grid, whose drop adds to
@@ -148,21 +152,21 @@ the block's, so the chip's share is 3% less the block's figure.
 balancing against each other. ``clk_core`` runs from its pin along a trunk
 in the middle of the band to the centre of the strip and branches there to
 the two lanes and the centre column (Inverell-RJA Specification, section
-8.1). The insertion delay and skew of each clock at its registers and macro
-clock pins, from the routed layout with its parasitics, are listed in the
-following table (``make check-clocks``, with the nominal extraction). The
-targets of the specification's section 8.1 are met. Sign-off gives a clock
-skew figure of 0.322 ns, which it does not check against a limit and which
-is measured its own way, and a skew of 0.082 ns among the port registers. The timing
-views include the insertion delay.
+8.1). The insertion delay and skew of each clock at its registers, from the
+routed layout with the parasitics of each corner and nominal delays, are
+listed in the following table (``make check-clocks``). The targets of the
+specification's section 8.1 are met. Sign-off gives a mean insertion of
+2.278 ns and a spread of 0.247 ns at the slow corner, and a skew of
+0.080 ns among the port registers. The timing views include the insertion
+delay.
 
 ==============  ======  ===================  ===================  =============
 Clock           Corner  Insertion, mean      Insertion, range     Skew
 ==============  ======  ===================  ===================  =============
-``clk_core``    slow    2.294 ns             2.168 to 2.435 ns    0.267 ns
-``clk_core``    fast    1.017 ns             0.973 to 1.064 ns    0.091 ns
-``clk_fabric``  slow    1.106 ns             1.081 to 1.125 ns    0.044 ns
-``clk_fabric``  fast    0.501 ns             0.490 to 0.510 ns    0.020 ns
+``clk_core``    slow    2.195 ns             2.073 to 2.311 ns    0.239 ns
+``clk_core``    fast    0.895 ns             0.844 to 0.937 ns    0.093 ns
+``clk_fabric``  slow    1.103 ns             1.083 to 1.127 ns    0.043 ns
+``clk_fabric``  fast    0.459 ns             0.446 to 0.463 ns    0.017 ns
 ==============  ======  ===================  ===================  =============
 
 The block's port budgets are counted from the mean arrival of its own clock
@@ -179,24 +183,23 @@ Result link           ``clk_core``     3.0 ns
 ====================  ===============  =============================
 
 The constraints assume a driver of the strength of ``sg13g2_buf_4`` on every
-input and 15 fF on every output. The worst slack of run 16 over
+input and 15 fF on every output. The worst slack of run 21 over
 all path groups is listed in the following table. The worst setup slack in
-func at the slow corner is a recovery check of the compute reset
-(+0.354 ns); that of ``clk_core`` is +0.406 ns and that of ``clk_fabric``
-+3.630 ns. The SRAM data, address and enable pins get 0.1 ns of hold margin
-of their own in the repair. Sign-off lists no SRAM pin among its worst hold
-paths, and the router reads at least +0.189 ns there at the fast corner
-with the fast SPEF.
+func at the slow corner is that of ``clk_core``, +0.293 ns; the compute
+reset's recovery check reads +3.916 ns and ``clk_fabric`` +3.008 ns. The
+SRAM data, address and enable pins get hold margin of their own in the
+repair, and sign-off's worst hold path at the fast corner, +0.117 ns, ends
+at no SRAM pin.
 
 =====  ======  ============  ============
 Mode   Corner  Setup         Hold
 =====  ======  ============  ============
-func   slow    +0.354 ns     +0.338 ns
-func   typ     +2.057 ns     +0.216 ns
-func   fast    +2.778 ns     +0.125 ns
-shift  slow    +5.893 ns     +0.338 ns
-shift  typ     +6.531 ns     +0.216 ns
-shift  fast    +6.897 ns     +0.125 ns
+func   slow    +0.293 ns     +0.339 ns
+func   typ     +1.999 ns     +0.206 ns
+func   fast    +2.756 ns     +0.117 ns
+shift  slow    +5.831 ns     +0.339 ns
+shift  typ     +6.503 ns     +0.206 ns
+shift  fast    +6.891 ns     +0.117 ns
 =====  ======  ============  ============
 
 5 Resets and start-up
@@ -207,6 +210,12 @@ shift  fast    +6.897 ns     +0.125 ns
 ``clk_fabric`` cycles (100 ns) with both clocks running. After power-up the
 host must write the camera registers and both tables before it sets
 ``CTRL.run``, since they have no reset.
+
+The compute reset leaves its synchronizer in the centre column and reaches
+its 2,024 reset pins through a tree of four levels (specification, section
+8.2). The two reset pins reach their synchronizers, and ``rst_fabric_n``
+its 97 reset pins directly, through strings of repair buffers from the west
+edge (up to 23 and 29 deep), whose delay the views include.
 
 Both clocks must run at their stated periods while either reset is asserted.
 A fabric reset clears the FIFO write pointer on the third ``clk_fabric`` edge
@@ -247,7 +256,7 @@ TopMetal2, which the chip grid owns. The chip's fill must therefore cover the
 block's area, between its wires, and the kit's density rules are met at chip
 level only. The global densities of the block alone, measured by the kit's
 density deck on the GDS of the frozen layout (run 8 of the run table), are
-listed in the following table. The release layout has the same outline,
+listed in the following table. The layout of run 21 has the same outline,
 macros and grid, and was not measured again.
 
 ==========  ==========  ================
@@ -271,7 +280,7 @@ the only margin.
 8 Known limits
 --------------
 
-The following limits of release 1.0 concern the chip.
+The following limits of the layout concern the chip.
 
 - The block meets the kit's density rules only with the chip's fill
   (section 7).
@@ -280,18 +289,20 @@ The following limits of release 1.0 concern the chip.
   (section 5).
 - Sign-off's DRC ran without the kit's extra rules, which take over two
   hours at this size. Separate runs with them found no marker on two
-  earlier layouts of the same outline, and the release layout was not run
+  earlier layouts of the same outline; the layout of run 21 was not run
   with them.
 - The port budgets of the hand-off SDC name clock pins inside the block,
   which a chip-level SDC must keep or replace by its own latency figures.
-- The views give the result outputs a clock-to-output up to 23 ps below
-  the block's own at the slow corner, within the view check's tolerance
-  (section 1).
+- The views ask of ``rst_fabric_n`` up to 0.37 ns more hold than the block
+  needs (section 1), which costs the chip margin on that reset.
+- This layout was signed off in the working checkout and not rebuilt from a
+  clean clone; release 1.0 (commit 2691428) is the last layout so
+  confirmed.
 
 9 Run
 -----
 
 The figures of this document come from the layout built from the flow of
-commit ca22ee6, its whole sign-off and ``make check`` on it (Inverell-RJA
-Runs, run 16, and the release record). The densities of section 7 come
-from run 8.
+commit 6e3f22b, its whole sign-off and ``make check`` on it (Inverell-RJA
+Runs, run 21, and the record of the reset trees). The densities of section
+7 come from run 8.

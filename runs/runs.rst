@@ -5,7 +5,8 @@ Every run that decided something is listed in the following table, with the
 stage that it reached. Setup is the worst slack at the slow corner and hold
 the worst at the fast corner, both on ``clk_core`` in functional mode. The
 flow's own figures come from its final report with the extraction rules at
-nominal RC. Sign-off figures are marked as such. Area is the cell and macro
+nominal RC; up to run 16 its vias had a tenth of the technology LEF's
+resistance (``reset_trees.rst``). Sign-off figures are marked as such. Area is the cell and macro
 area of the final database.
 
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
@@ -46,4 +47,17 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        (buffer at every input)     4   sign-off      +0.401     0          +0.125    n/a       0    2,147,338
 16     ``release_1_0.rst``         4   GDS, flow     +0.546     0          +0.129    0         0    2,146,977
        (release layout)            4   sign-off      +0.406     0          +0.125    n/a       0    2,146,977
+17     ``reset_trees.rst``         4   GDS, flow     +0.462     0          +0.125    n/a       n/a  2,144,896
+       (clock buffers 8/4/2,
+       4 thr.)
+       (clock buffers 8/4)         4   GDS, flow     +0.367     0          +0.108    n/a       n/a  2,163,096
+       (clock buffers 16/8)        4   GDS, flow     +0.543     0          +0.115    n/a       n/a  2,191,959
+18     ``reset_trees.rst``         4   GDS, flow     +0.462     0          +0.125    n/a       n/a  2,144,896
+       (first trees)               4   sign-off      failed     n/a        n/a       n/a       0    2,144,896
+19     ``reset_trees.rst``         4   GDS, flow     +0.402     0          +0.120    n/a       n/a  2,146,743
+       (output buffers)            4   sign-off      +0.327     0          +0.097    n/a       0    2,146,743
+20     ``reset_trees.rst``         4   global route  stopped    n/a        n/a       n/a       n/a  n/a
+       (trees at ports)
+21     ``reset_trees.rst``         4   GDS, flow     +0.418     0          +0.120    n/a       n/a  2,148,181
+       (SRAM hold 0.20 ns)         4   sign-off      +0.293     0          +0.117    n/a       0    2,148,181
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
