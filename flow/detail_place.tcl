@@ -26,6 +26,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# The trees' and output buffers' cells are made without supplies
+global_connect
+
 estimate_parasitics -placement
 flow_save 2_3_detail_place
 write_def $out_dir/2_3_detail_place.def
