@@ -290,14 +290,15 @@ The following limits of the layout concern the chip.
 - Sign-off's DRC ran without the kit's extra rules, which take over two
   hours at this size. Separate runs with them found no marker on two
   earlier layouts of the same outline; the layout of run 21 was not run
-  with them.
+  with them, and a run on run 19's layout was stopped unfinished.
 - The port budgets of the hand-off SDC name clock pins inside the block,
   which a chip-level SDC must keep or replace by its own latency figures.
 - The views ask of ``rst_fabric_n`` up to 0.37 ns more hold than the block
   needs (section 1), which costs the chip margin on that reset.
-- This layout was signed off in the working checkout and not rebuilt from a
-  clean clone; release 1.0 (commit 2691428) is the last layout so
-  confirmed.
+- This layout is not released: its ``make signoff`` ends with the view
+  check's failure above, and the sign-off command's release run was not
+  run. A clean clone rebuilt it byte for byte and its whole sign-off passed.
+  Release 1.0 (commit 2691428) is the last release.
 
 9 Run
 -----

@@ -180,4 +180,28 @@ SRAM pins and the routing that follows it, was
 also run through a stricter copy of the kit's antenna deck, one that gives
 no credit to a diode that only a higher metal joins (74 minutes): it
 reported no marker in any of its 31 rule groups. The layout of run 21 was
-not run through it. Neither was rebuilt from a clean clone.
+not run through it. A run of the kit's extra DRC rules on run 19's layout
+was stopped unfinished.
+
+5 Clean clone
+-------------
+
+A clean clone of commit 5edb02f, with ``build/`` empty, ran ``make
+signoff`` at the default of 8 threads. Its final DEF was the same byte for
+byte as that of run 21, and its whole sign-off compared the recorded
+figures::
+
+    PASS  lvs          11 of 11 items passed, 2157 s
+    PASS  drc          3 of 3 items passed, 2241 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inverell_rja: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+Its ``make check`` follows and, as in the working checkout, must fail on the
+view check, so ``make signoff`` ends with an error; its end was not waited
+for. CI's check of the placed database then found the supply pins of the
+trees' and output buffers' cells unjoined, since those cells are made in
+the database and were joined only at global route; commit a52d9f5 joins
+them at placement. The flow of that commit rebuilt run 21's final DEF
+byte for byte, and ``.ci/run`` in a clean clone of it, with an empty home
+folder, passed in 970 s. The sign-off command's release run was not run.
