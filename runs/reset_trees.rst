@@ -197,9 +197,11 @@ figures::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS inverell_rja: 30 passed; not applicable: lock, frozen, rebuilt, levels
 
-Its ``make check`` follows and, as in the working checkout, must fail on the
-view check, so ``make signoff`` ends with an error; its end was not waited
-for. CI's check of the placed database then found the supply pins of the
+Its ``make check`` followed: the floorplan check and its two bad cases and
+the hand-off SDC check and its bad case passed, and, as in the working
+checkout, the view check failed on the hold of ``rst_fabric_n`` at all
+three corners. ``make check`` stops at its first failure, so the checks
+after it did not run in the clone, and ``make signoff`` ended with status 2. CI's check of the placed database then found the supply pins of the
 trees' and output buffers' cells unjoined, since those cells are made in
 the database and were joined only at global route; commit a52d9f5 joins
 them at placement. The flow of that commit rebuilt run 21's final DEF
