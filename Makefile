@@ -170,6 +170,13 @@ floorplan-check-case: $(BUILD)/2_3_detail_place.odb
 	@grep "FAIL" $(LOGS)/floorplan_sync_end.log | diff $(FLOORPLAN_SYNC_CASE)/expected.txt -
 	@echo "floorplan-check-case: the chain that ends on a synchronizer stage fails as expected"
 
+# Repeater and spacing of the reset ports' chains (settings reset_chain_*),
+# from the slow corner's cells and the wire of a routed layout
+RESET_CHAIN_WIRE = --length 2200 --r 0.438 --c 0.164 --slew-limit 2.5074 --slew-margin 20
+
+reset-chain:
+	$(PYTHON_EXE) scripts/reset_chain.py --liberty $(CELL_LIB_SLOW) $(RESET_CHAIN_WIRE)
+
 # ----------------------------------------------------------------------------
 # Main targets
 # ----------------------------------------------------------------------------
@@ -232,4 +239,4 @@ check: $(CHECKS)
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.stamp $(BUILD)/reports $(LOGS)
 
-.PHONY: all synth place cts route gds views ci-flow floorplan-check floorplan-check-case check clean-flow FORCE
+.PHONY: all synth place cts route gds views reset-chain ci-flow floorplan-check floorplan-check-case check clean-flow FORCE

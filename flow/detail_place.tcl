@@ -9,10 +9,12 @@ flow_load 2_2_scan_stitch
 
 # Trees for the reset and tie nets, in place of the timed placement's strings
 flow_build_trees
-flow_tree_guard
 
-# A buffer at every switching input, and one of its own at every output
+# A buffer at every switching input, and one of its own at every output; the
+# resets from ports get their chains and trees behind their buffers
 buffer_ports -inputs
+flow_build_port_trees
+flow_tree_guard
 flow_rebuffer_outputs
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

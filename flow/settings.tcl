@@ -177,8 +177,19 @@ set tree_buffers     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_inverter    sg13g2_inv_4
 
 # A tree of 2,000 loads takes four levels, and the repair may add repeaters
-# on its longest wires; the strings of the timed placement took up to 31
+# on its longest wires; the strings of the timed placement took up to 31.
+# The bound holds for the resets from ports as well.
 set tree_max_depth   12
+
+# Chain of a reset port across the strip (flow_build_port_trees). At the slow
+# corner a routed wire of the block has 0.438 ohm and 0.164 fF per micron
+# (the 2.1 mm scan_mode net of run 21, slow-corner extraction). With those,
+# scripts/reset_chain.py finds sg13g2_buf_16 the fastest repeater and 1,400 um
+# its stage of least delay per micron (0.238 ns per mm, far-end slew
+# 0.21 ns against 2.0 ns allowed), so the fabric reset's 2.2 mm take two
+# stages of about 1,100 um (make reset-chain prints the table).
+set reset_chain_buffer  sg13g2_buf_16
+set reset_chain_spacing 1400
 
 # ----------------------------------------------------------------------------
 # Clock tree

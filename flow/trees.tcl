@@ -5,7 +5,7 @@
 # ============================================================================
 
 # Every register of the kit has a reset pin. A reset reaches its registers
-# through one net from its synchronizer, and the registers without a reset
+# through one net from its synchronizer or its port, and the registers without a reset
 # hold the pin through one net from a tie cell. The timed placement buffers
 # both nets as it meets them, in strings of up to 18 repeaters, and the
 # timing repair later lengthens the reset's strings to 31 across the strip.
@@ -17,9 +17,11 @@
 # from the repair, which would else string them again, until the timing
 # repair at global routing is done; the antenna repair may then add diodes.
 
+# Buffers, inverters and the delay cells of the hold repair
 proc flow_tree_is_repeater {inst} {
   set master [[$inst getMaster] getName]
-  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] ||
+        [string match sg13g2_dlygate* $master]}
 }
 
 proc flow_tree_output {inst} {
@@ -44,9 +46,9 @@ proc flow_tree_driver {net} {
 }
 
 # Nets that drive reset pins through repeaters, walked back to the first net
-# that a cell other than a repeater drives; a port's net is left out, since
-# the port keeps the buffer of its own rule
-proc flow_tree_roots {} {
+# that a cell other than a repeater drives, or with ports set also to an
+# input port's net
+proc flow_tree_roots {{ports 0}} {
   set block [ord::get_db_block]
   array set root {}
   set roots {}
@@ -59,8 +61,9 @@ proc flow_tree_roots {} {
         lappend walked [$net getName]
         set driver [flow_tree_driver $net]
         if {$driver eq "NULL" || ![flow_tree_is_repeater $driver]} {
-          set root([$net getName]) [expr {$driver eq "NULL" ? "" : [$net getName]}]
-          if {$driver ne "NULL"} { lappend roots [$net getName] }
+          set rooted [expr {$driver ne "NULL" || ($ports && [llength [$net getBTerms]])}]
+          set root([$net getName]) [expr {$rooted ? [$net getName] : ""}]
+          if {$rooted} { lappend roots [$net getName] }
           break
         }
         set net [[flow_tree_input $driver] getNet]
@@ -185,28 +188,57 @@ proc flow_tree_build {prefix nodes tie} {
   }
 }
 
+# Takes the loads of a root net off its repeaters, which go; returns the
+# loads of each parity as tree nodes
+proc flow_tree_strip {net} {
+  lassign [flow_tree_walk $net] sinks repeaters nets
+  set nodes(0) {}
+  set nodes(1) {}
+  foreach sink $sinks {
+    lassign $sink iterm parity
+    lappend nodes($parity) [flow_tree_node $iterm]
+    $iterm disconnect
+  }
+  foreach inst $repeaters { odb::dbInst_destroy $inst }
+  foreach other $nets { odb::dbNet_destroy $other }
+  puts "tree: net [$net getName], [llength $sinks] loads, [llength $repeaters] repeaters removed"
+  return [list $nodes(0) $nodes(1)]
+}
+
+# Hangs the trees of both polarities on a net
+proc flow_tree_attach {prefix net nodes0 nodes1} {
+  set block [ord::get_db_block]
+  if {[llength $nodes0]} {
+    [flow_tree_build ${prefix}_0 $nodes0 ""] connect $net
+  }
+  if {![llength $nodes1]} return
+  # Loads that saw the inverted reset get an inverter, with a tree of their
+  # own behind it where they are more than one cluster
+  set inst [flow_tree_cell $::tree_inverter ${prefix}_invert [flow_tree_centre $nodes1]]
+  set inverted [odb::dbNet_create $block ${prefix}_invert_net]
+  [flow_tree_output $inst] connect $inverted
+  [flow_tree_input $inst] connect $net
+  if {[llength $nodes1] <= $::tree_fanout} {
+    foreach node $nodes1 { [lindex $node 2] connect $inverted }
+  } else {
+    [flow_tree_build ${prefix}_1 $nodes1 ""] connect $inverted
+  }
+}
+
 # Rebuilds every root net with at least $tree_min_sinks loads
 proc flow_build_trees {} {
   set block [ord::get_db_block]
   set count 0
   foreach name [flow_tree_roots] {
     set net [$block findNet $name]
-    lassign [flow_tree_walk $net] sinks repeaters nets
+    lassign [flow_tree_walk $net] sinks
     if {[llength $sinks] < $::tree_min_sinks} continue
     set driver [flow_tree_driver $net]
     set master [[$driver getMaster] getName]
     set constant [string match sg13g2_tie* $master]
     set prefix [expr {$constant ? "tie_tree" : "reset_tree"}][incr count]
-    puts "tree $prefix: net $name of $master, [llength $sinks] loads, [llength $repeaters] repeaters removed"
-    set nodes(0) {}
-    set nodes(1) {}
-    foreach sink $sinks {
-      lassign $sink iterm parity
-      lappend nodes($parity) [flow_tree_node $iterm]
-      $iterm disconnect
-    }
-    foreach inst $repeaters { odb::dbInst_destroy $inst }
-    foreach other $nets { odb::dbNet_destroy $other }
+    puts "tree $prefix: net $name of $master"
+    lassign [flow_tree_strip $net] nodes(0) nodes(1)
     if {$constant} {
       # Each cluster gets its own tie cell of the value that it sees
       set value [expr {$master eq "sg13g2_tiehi"}]
@@ -219,27 +251,72 @@ proc flow_build_trees {} {
       odb::dbNet_destroy $net
       continue
     }
-    foreach parity {0 1} {
-      if {![llength $nodes($parity)]} continue
-      if {!$parity} {
-        [flow_tree_build ${prefix}_$parity $nodes($parity) ""] connect $net
-        continue
-      }
-      # Loads that saw the inverted reset get an inverter, with a tree of
-      # their own behind it where they are more than one cluster
-      set inst [flow_tree_cell $::tree_inverter ${prefix}_invert [flow_tree_centre $nodes(1)]]
-      set inverted [odb::dbNet_create $block ${prefix}_invert_net]
-      [flow_tree_output $inst] connect $inverted
-      [flow_tree_input $inst] connect $net
-      if {[llength $nodes(1)] <= $::tree_fanout} {
-        foreach node $nodes(1) { [lindex $node 2] connect $inverted }
-      } else {
-        [flow_tree_build ${prefix}_$parity $nodes($parity) ""] connect $inverted
-      }
-    }
+    flow_tree_attach $prefix $net $nodes(0) $nodes(1)
   }
+  set ::tree_count $count
   flow_hold_trees 1
   puts "flow_build_trees: $count nets rebuilt"
+}
+
+# A reset that enters at a port crosses the strip from the west edge. Behind
+# the buffer at its pin it gets a chain of $reset_chain_buffer repeaters, at
+# most $reset_chain_spacing apart along the band (scripts/reset_chain.py
+# derives both), to the centre of its loads, and there a tree as above. The
+# chain runs east at the height of the pin, then north or south to the
+# centre; its first repeater stands beside the port's buffer, the last
+# drives the tree's root. Called after the ports' buffers are in place.
+proc flow_build_port_trees {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count [expr {[info exists ::tree_count] ? $::tree_count : 0}]
+  set built 0
+  foreach name [flow_tree_roots 1] {
+    set net [$block findNet $name]
+    set bterms [$net getBTerms]
+    if {![llength $bterms]} continue
+    set bterm [lindex $bterms 0]
+    set loads [flow_port_loads $bterm]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      error "flow_build_port_trees: [$bterm getName] has no single buffer at its pin"
+    }
+    set port_buffer [[lindex $loads 0] getInst]
+    set start [[flow_tree_output $port_buffer] getNet]
+    set prefix reset_tree[incr count]
+    puts "tree $prefix: port [$bterm getName]"
+    lassign [flow_tree_strip $start] nodes0 nodes1
+    set all [concat $nodes0 $nodes1]
+    if {![llength $all]} { error "flow_build_port_trees: [$bterm getName] has no loads" }
+
+    # Path from the port's buffer to the centre of the loads
+    set box [$port_buffer getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [flow_tree_centre $all] x1 y1
+    set run  [expr {abs($x1 - $x0)}]
+    set rise [expr {abs($y1 - $y0)}]
+    set length [expr {($run + $rise) / double($dbu)}]
+    set stages [expr {max(1, int(ceil($length / $::reset_chain_spacing)))}]
+    set driven $start
+    for {set index 0} {$index < $stages} {incr index} {
+      set along [expr {$index * ($run + $rise) / double($stages)}]
+      if {$along <= $run} {
+        set point [list [expr {round($x0 + ($x1 >= $x0 ? 1 : -1) * $along)}] $y0]
+      } else {
+        set point [list $x1 [expr {round($y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run))}]]
+      }
+      set inst [flow_tree_cell $::reset_chain_buffer ${prefix}_chain_$index $point]
+      set next [odb::dbNet_create $block ${prefix}_chain_${index}_net]
+      [flow_tree_input $inst] connect $driven
+      [flow_tree_output $inst] connect $next
+      set driven $next
+    }
+    puts [format "tree %s: chain of %d %s over %.0f um" $prefix $stages $::reset_chain_buffer $length]
+    flow_tree_attach $prefix $driven $nodes0 $nodes1
+    incr built
+  }
+  set ::tree_count $count
+  flow_hold_trees 1
+  puts "flow_build_port_trees: $built ports"
 }
 
 # Depth of the deepest repeater string below each root net
@@ -261,13 +338,14 @@ proc flow_tree_depth {net} {
   return $deepest
 }
 
-# Stops the stage where a reset or tie net reaches its reset pins through
-# more than $tree_max_depth repeaters
+# Stops the stage where a reset or tie net, from a cell or from a port,
+# reaches its reset pins through more than $tree_max_depth repeaters; a
+# port's own buffer counts as one
 proc flow_tree_guard {} {
   set block [ord::get_db_block]
   set faults {}
   set worst 0
-  foreach name [flow_tree_roots] {
+  foreach name [flow_tree_roots 1] {
     set depth [flow_tree_depth [$block findNet $name]]
     set worst [expr {max($worst, $depth)}]
     if {$depth > $::tree_max_depth} { lappend faults "$name $depth" }
