@@ -123,6 +123,16 @@ proc data_pins {cells} {
   return $pins
 }
 
+# The path of least slack: find_timing_paths gives the worst path of each
+# path group, not the worst of all first
+proc worst_end {paths} {
+  set worst [lindex $paths 0]
+  foreach path $paths {
+    if {[get_property $path slack] < [get_property $worst slack]} { set worst $path }
+  }
+  return $worst
+}
+
 # Delay from the launching clock pin to the data pin. An ideal clock
 # reaches every pin at 0, whatever the pin's own arrival property says.
 proc path_line {stage path rule registers} {
@@ -151,7 +161,7 @@ foreach stage $stages {
     if {[llength $paths] == 0} {
       puts $report "stage $stage none no path from [llength $launch_members($stage)] registers"
     } else {
-      puts $report [path_line $stage [lindex $paths 0] floor [llength $launch_members($stage)]]
+      puts $report [path_line $stage [worst_end $paths] floor [llength $launch_members($stage)]]
     }
     incr lines
     continue
@@ -174,18 +184,18 @@ foreach stage $stages {
     set own [find_timing_paths -from $launchers -to $pins -path_delay max -group_path_count 1]
     set captured [find_timing_paths -from $capture -to $pins -path_delay max -group_path_count 1]
     if {[llength $captured]} {
-      puts $report [path_line $stage.capture [lindex $captured 0] exempt [llength $members($stage)]]
+      puts $report [path_line $stage.capture [worst_end $captured] exempt [llength $members($stage)]]
       incr lines
     }
     if {[llength $own]} {
-      puts $report [path_line $stage [lindex $own 0] floor [llength $members($stage)]]
+      puts $report [path_line $stage [worst_end $own] floor [llength $members($stage)]]
     } else {
       puts $report "stage $stage none only capture rows feed it"
     }
     incr lines
     continue
   }
-  puts $report [path_line $stage [lindex $paths 0] floor [llength $members($stage)]]
+  puts $report [path_line $stage [worst_end $paths] floor [llength $members($stage)]]
   incr lines
 }
 puts $report "# end of stage report, $lines lines"

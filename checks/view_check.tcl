@@ -47,10 +47,13 @@ set_input_transition $port_slew [all_inputs]
 # other input, so their bounds go too
 unset_path_exceptions -setup -from $inputs
 
+# The worst slack over every path group: find_timing_paths gives the worst
+# path of each group, and a port whose paths end at reset pins (asynchronous
+# group) and at data pins (the clock's group) has one of each
 proc worst_slack {side args} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
   if {![llength $ends]} { return "" }
-  return [get_property [lindex $ends 0] slack]
+  return [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
 }
 
 proc figure {value} {
