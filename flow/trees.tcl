@@ -263,9 +263,8 @@ proc flow_build_trees {} {
 # most $reset_chain_spacing apart along the band (scripts/reset_chain.py
 # derives both), to the centre of its loads, and there a tree as above. The
 # chain runs east at the height of the pin, then north or south to the
-# centre; its first repeater stands beside the port's buffer, which moves to
-# the pin, and the last drives the tree's root. Called after the ports'
-# buffers are in place.
+# centre; its first repeater stands beside the port's buffer, the last
+# drives the tree's root. Called after the ports' buffers are in place.
 proc flow_build_port_trees {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -282,10 +281,6 @@ proc flow_build_port_trees {} {
     }
     set port_buffer [[lindex $loads 0] getInst]
     set start [[flow_tree_output $port_buffer] getNet]
-    # The port's buffer stands at its pin, so that the chain starts there and
-    # the net between them stays short
-    lassign [flow_port_point $bterm] px py
-    $port_buffer setLocation $px $py
     set prefix reset_tree[incr count]
     puts "tree $prefix: port [$bterm getName]"
     lassign [flow_tree_strip $start] nodes0 nodes1
