@@ -43,7 +43,8 @@ Each Liberty view is written from the routed layout in a session with only
 its own corner loaded, and timed with the parasitics of that corner, so that
 the fast view carries the fast clock-to-output. Every SPEF is extracted with
 the kit's rules and the via resistance of the technology LEF, as sign-off
-extracts the layout; the views of release 1.0 had vias at a tenth of it. The hand-off SDC is written
+extracts the layout; the views of release 1.0 had vias at a tenth of it and
+are superseded (section 1.1). The hand-off SDC is written
 from the final database with the port budgets, exceptions and case analysis
 resolved to numbers, and needs no file of the sign-off installation. A port
 budget is referenced to the clock pin of the port register nearest the mean
@@ -62,23 +63,82 @@ within 10 ps or 1% of the figure, whichever is larger, where the view asks
 less of the chip than the block needs, and within 25 ps or 3% where it asks
 more, which only costs margin. The views carry the 5% derates of the
 constraints in their setup and hold tables but not in their delay arcs,
-which the chip derates as it does any cell. ``rst_core_n`` has no clocked
-budget and is not compared. The largest differences of run 21, view
-less block, are listed in the following table. Every figure is within its
-tolerance but the hold of ``rst_fabric_n``: the views ask a hold of
--2.300 ns against ``clk_fabric`` at the slow corner where the block needs
--2.667 ns, 0.37 ns more than needed (section 8). The largest setup
-difference is 2.1 ps and the largest clock-to-output difference 9.5 ps
-(``res_data[107]``, slow), since every output has a buffer of its own beside
-its pin.
+which the chip derates as it does any cell. The block's figure of a port is
+its worst over every path group, so that a port whose paths end at reset
+pins and at data pins is held to the worse of both. ``rst_core_n`` has no
+clocked budget and is not compared. The largest differences of run 22,
+view less block, are listed in the following table; every figure is within
+its tolerance. ``rst_fabric_n`` agrees within 0.1 ps at every corner (setup
+0.613 ns and hold 0.146 ns against ``clk_fabric`` at the slow corner). The
+largest clock-to-output difference, 8.9 ps (``res_data[107]``, slow), is
+small because every output has a buffer of its own beside its pin.
 
 ======  ===============  ===============  ===================  ===================
 Corner  Setup            Hold             Clock-to-out, late   Clock-to-out, early
 ======  ===============  ===============  ===================  ===================
-slow    +0.7 ps          +367.5 ps        -9.5 ps              -8.4 ps
-typ     +1.2 ps          +194.2 ps        -5.3 ps              -4.6 ps
-fast    +2.1 ps          +113.7 ps        -2.6 ps              -2.7 ps
+slow    +1.8 ps          +0.3 ps          -8.9 ps              -7.8 ps
+typ     +3.0 ps          +0.3 ps          -5.1 ps              -4.3 ps
+fast    +3.9 ps          +0.3 ps          -2.5 ps              -2.6 ps
 ======  ===============  ===============  ===================  ===================
+
+1.1 Erratum: the views of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.0 (commit 2691428) were written with the vias of
+every SPEF at a tenth of the technology LEF's resistance, and its layout had
+strings of repair buffers on the resets and delay cells as output buffers.
+They are superseded by those of release 1.1. A chip that was timed with the
+1.0 views must be timed again with the 1.1 views. The largest change of each
+figure between the two, new less old, is listed in the following tables
+(``scripts/view_changes.py``, at an input and clock slew of 0.0966 ns and an
+output load of 15 fF; the clock insertion is the views' clock tree path).
+"Moved" counts the figures that changed by more than 10 ps. The first table
+covers every pin; in it the fabric reset takes the largest input changes,
+because its repair strings gave way to a designed path (section 5). The
+second leaves out both reset pins.
+
+======  ========================  =======  =====  ====================================  ========  ========  =========
+Corner  Figure                    Figures  Moved  Largest change at                     1.0 ns    1.1 ns    Change
+======  ========================  =======  =====  ====================================  ========  ========  =========
+slow    input setup               68       58     ``rst_fabric_n`` (``clk_fabric``)     4.442     0.613     -3829 ps
+slow    input hold                66       61     ``rst_fabric_n`` (``clk_fabric``)     -2.042    0.146     +2188 ps
+typ     input setup               68       58     ``rst_fabric_n`` (``clk_fabric``)     2.693     0.395     -2298 ps
+typ     input hold                66       56     ``rst_fabric_n`` (``clk_core``)       -0.884    0.428     +1312 ps
+fast    input setup               68       56     ``rst_fabric_n`` (``clk_fabric``)     1.707     0.276     -1431 ps
+fast    input hold                66       54     ``rst_fabric_n`` (``clk_core``)       -0.574    0.262     +836 ps
+======  ========================  =======  =====  ====================================  ========  ========  =========
+
+======  ========================  =======  =====  ====================================  ========  ========  =========
+Corner  Figure                    Figures  Moved  Largest change at                     1.0 ns    1.1 ns    Change
+======  ========================  =======  =====  ====================================  ========  ========  =========
+slow    input setup               64       54     ``ahb_hwdata[16]``                    0.363     1.687     +1324 ps
+slow    input hold                64       59     ``ahb_hwdata[18]``                    0.377     -0.412    -789 ps
+slow    clock-to-output, late     236      231    ``res_valid``                         4.488     3.543     -945 ps
+slow    clock-to-output, early    236      232    ``res_valid``                         4.271     3.408     -863 ps
+slow    clock insertion, late     2        1      ``clk_core``                          2.425     2.106     -320 ps
+slow    clock insertion, early    2        1      ``clk_core``                          2.017     1.828     -189 ps
+typ     input setup               64       54     ``ahb_hwdata[16]``                    0.197     0.940     +742 ps
+typ     input hold                64       54     ``ahb_hwdata[18]``                    0.248     -0.174    -422 ps
+typ     clock-to-output, late     236      227    ``res_valid``                         2.714     2.172     -543 ps
+typ     clock-to-output, early    236      228    ``res_valid``                         2.562     2.082     -480 ps
+typ     clock insertion, late     2        1      ``clk_core``                          1.507     1.327     -179 ps
+typ     clock insertion, early    2        1      ``clk_core``                          1.272     1.158     -114 ps
+fast    input setup               64       52     ``ahb_hwdata[16]``                    0.117     0.522     +405 ps
+fast    input hold                64       52     ``ahb_hwdata[18]``                    0.163     -0.071    -234 ps
+fast    clock-to-output, late     236      222    ``res_valid``                         1.698     1.386     -312 ps
+fast    clock-to-output, early    236      227    ``res_valid``                         1.626     1.339     -287 ps
+fast    clock insertion, late     2        1      ``clk_core``                          0.971     0.874     -96 ps
+fast    clock insertion, early    2        1      ``clk_core``                          0.840     0.768     -72 ps
+======  ========================  =======  =====  ====================================  ========  ========  =========
+
+The AHB inputs (``clk_fabric``) ask up to 1.3 ns more setup at the slow
+corner than in release 1.0 and up to 0.8 ns less hold. In run 22,
+``ahb_hwdata[16]`` reaches its register (``u_ahb_slave.req_wdata[16]``) in
+2.4 ns, 1.8 ns of it in its pin's buffer and one repair buffer, both
+``sg13g2_buf_1``; why the repair chose them, and the other inputs' changes,
+were not traced. The 1.1 figures lie well inside the 10 ns budgets. The
+result link outputs and the clock insertion are faster, so chip-level hold
+against ``res_*`` must be timed again with the 1.1 views.
 
 2 Outline and pins
 ------------------
@@ -114,9 +174,9 @@ Result link (``res_valid``,        195    south  Metal2  x 1,340.16 to 2,618.88 
 ``ahb_htrans[0]`` is not read (HTRANS[1] alone tells a transfer from none),
 and its pin lies apart at x = 835.20 um. Every other input except the two
 clocks drives one buffer within 50 um of its pin, and its net, buffer and
-antenna diode load the chip's driver with at most 12.3 fF, the pin
-capacitance of ``scan_en`` in the slow view. The clock pins drive the root
-buffers of their trees, 30.1 fF (``clk_core``) and 19.9 fF
+antenna diode load the chip's driver with at most 14.2 fF, the pin
+capacitance of ``ahb_hwdata[19]`` in the slow view. The clock pins drive
+the root buffers of their trees, 22.0 fF (``clk_core``) and 22.3 fF
 (``clk_fabric``). Every output is driven by an ``sg13g2_buf_4`` of its own
 within 50 um of its pin. The block draws nothing on
 TopMetal2 and keeps its signal wires on Metal1 to Metal5.
@@ -129,7 +189,7 @@ wide at a pitch of 50.4 um across the whole height, which the chip grid must
 join from TopMetal2. The chip grid must cross every strap of each net with
 at least two TopMetal2 straps, at a quarter and at three quarters of the
 block height (near y = 245 um and y = 734 um), with vias at every crossing.
-Run 21 measured the block's static drop with exactly these
+Run 22 measured the block's static drop with exactly these
 crossings as ideal feed points (150 on ``VDD`` and 152 on ``VSS``). The
 figures are listed in the following table.
 
@@ -137,9 +197,9 @@ figures are listed in the following table.
 Item                                Value          Run
 ==================================  =============  ===========
 Power, typical corner, workload     87.3 mW        sign-off
-of which clock network              24.3 mW        sign-off
-Static drop, ``VDD``                0.077%         sign-off
-Static drop, ``VSS``                0.050%         sign-off
+of which clock network              24.4 mW        sign-off
+Static drop, ``VDD``                0.066%         sign-off
+Static drop, ``VSS``                0.052%         sign-off
 ==================================  =============  ===========
 
 The limit of 3% per rail is shared with the chip grid, whose drop adds to
@@ -156,17 +216,17 @@ the two lanes and the centre column (Inverell-RJA Specification, section
 routed layout with the parasitics of each corner and nominal delays, are
 listed in the following table (``make check-clocks``). The targets of the
 specification's section 8.1 are met. Sign-off gives a mean insertion of
-2.278 ns and a spread of 0.247 ns at the slow corner, and a skew of
-0.080 ns among the port registers. The timing views include the insertion
+2.077 ns and a spread of 0.205 ns at the slow corner, and a skew of
+0.066 ns among the port registers. The timing views include the insertion
 delay.
 
 ==============  ======  ===================  ===================  =============
 Clock           Corner  Insertion, mean      Insertion, range     Skew
 ==============  ======  ===================  ===================  =============
-``clk_core``    slow    2.195 ns             2.073 to 2.311 ns    0.239 ns
-``clk_core``    fast    0.895 ns             0.844 to 0.937 ns    0.093 ns
-``clk_fabric``  slow    1.103 ns             1.083 to 1.127 ns    0.043 ns
-``clk_fabric``  fast    0.459 ns             0.446 to 0.463 ns    0.017 ns
+``clk_core``    slow    2.019 ns             1.912 to 2.111 ns    0.199 ns
+``clk_core``    fast    0.820 ns             0.764 to 0.859 ns    0.095 ns
+``clk_fabric``  slow    1.092 ns             1.067 to 1.108 ns    0.041 ns
+``clk_fabric``  fast    0.452 ns             0.447 to 0.456 ns    0.009 ns
 ==============  ======  ===================  ===================  =============
 
 The block's port budgets are counted from the mean arrival of its own clock
@@ -183,23 +243,23 @@ Result link           ``clk_core``     3.0 ns
 ====================  ===============  =============================
 
 The constraints assume a driver of the strength of ``sg13g2_buf_4`` on every
-input and 15 fF on every output. The worst slack of run 21 over
+input and 15 fF on every output. The worst slack of run 22 over
 all path groups is listed in the following table. The worst setup slack in
-func at the slow corner is that of ``clk_core``, +0.293 ns; the compute
-reset's recovery check reads +3.916 ns and ``clk_fabric`` +3.008 ns. The
-SRAM data, address and enable pins get hold margin of their own in the
-repair, and sign-off's worst hold path at the fast corner, +0.117 ns, ends
-at no SRAM pin.
+func at the slow corner is that of ``clk_core``, +0.349 ns; the recovery
+checks read +4.548 ns and the removal checks +0.697 ns (+0.248 ns at the
+fast corner). The SRAM data, address and enable pins get hold margin of
+their own in the repair, and sign-off's worst hold path at the fast corner,
++0.117 ns, ends at no SRAM pin.
 
 =====  ======  ============  ============
 Mode   Corner  Setup         Hold
 =====  ======  ============  ============
-func   slow    +0.293 ns     +0.339 ns
-func   typ     +1.999 ns     +0.206 ns
-func   fast    +2.756 ns     +0.117 ns
-shift  slow    +5.831 ns     +0.339 ns
-shift  typ     +6.503 ns     +0.206 ns
-shift  fast    +6.891 ns     +0.117 ns
+func   slow    +0.349 ns     +0.363 ns
+func   typ     +2.073 ns     +0.208 ns
+func   fast    +2.825 ns     +0.117 ns
+shift  slow    +5.828 ns     +0.363 ns
+shift  typ     +6.507 ns     +0.208 ns
+shift  fast    +6.877 ns     +0.117 ns
 =====  ======  ============  ============
 
 5 Resets and start-up
@@ -213,9 +273,35 @@ host must write the camera registers and both tables before it sets
 
 The compute reset leaves its synchronizer in the centre column and reaches
 its 2,024 reset pins through a tree of four levels (specification, section
-8.2). The two reset pins reach their synchronizers, and ``rst_fabric_n``
-its 97 reset pins directly, through strings of repair buffers from the west
-edge (up to 23 and 29 deep), whose delay the views include.
+8.2). The two reset pins on the west edge are laid out as long wires: behind
+each pin's buffer a chain of two ``sg13g2_buf_16`` repeaters, at most
+1,400 um apart, runs east along the band to the centre of the reset's
+loads, where a tree of clusters reaches them. The repeater and spacing are
+derived from the slow corner's wire (0.438 ohm and 0.164 fF per micron) and
+cell tables: ``sg13g2_buf_16`` is the fastest repeater per micron, with a
+stage of least delay per micron of 1,400 um (0.238 ns per mm, far-end slew
+0.21 ns), so each reset takes two stages. ``rst_fabric_n`` crosses 2.2 mm to
+its 97 loads in the fabric logic (89 reset pins) through six repeaters, its
+pin's buffer, the chain and a tree of three levels; ``rst_core_n`` crosses
+1.8 mm to its synchronizers through six, of which two are repair buffers on
+the wire from its pin's buffer to the chain. The views include their delay.
+In run 22 the recovery and removal slack at the fabric reset pins, with the
+reset released at its budget of 10 ns, are listed in the following table
+against run 21, whose fabric reset ran through strings of up to 29 repair
+buffers.
+
+======  ==================  ==================  ==================  ==================
+Corner  Recovery, run 21    Recovery, run 22    Removal, run 21     Removal, run 22
+======  ==================  ==================  ==================  ==================
+slow    +3.890 ns           +7.761 ns           +3.637 ns           +1.081 ns
+typ     +6.052 ns           +8.361 ns           +2.186 ns           +0.673 ns
+fast    +7.261 ns           +8.703 ns           +1.388 ns           +0.444 ns
+======  ==================  ==================  ==================  ==================
+
+The views of run 22 give ``rst_fabric_n`` a setup of 0.613 ns and a hold of
+0.146 ns against ``clk_fabric`` at the slow corner (0.276 and 0.036 ns at
+the fast corner), equal to the block's within 0.1 ps; run 21's gave 4.382
+and -2.300 ns.
 
 Both clocks must run at their stated periods while either reset is asserted.
 A fabric reset clears the FIFO write pointer on the third ``clk_fabric`` edge
@@ -256,7 +342,7 @@ TopMetal2, which the chip grid owns. The chip's fill must therefore cover the
 block's area, between its wires, and the kit's density rules are met at chip
 level only. The global densities of the block alone, measured by the kit's
 density deck on the GDS of the frozen layout (run 8 of the run table), are
-listed in the following table. The layout of run 21 has the same outline,
+listed in the following table. The layout of run 22 has the same outline,
 macros and grid, and was not measured again.
 
 ==========  ==========  ================
@@ -288,22 +374,16 @@ The following limits of the layout concern the chip.
   their stated periods during the reset, with about 10 ns of margin
   (section 5).
 - Sign-off's DRC ran without the kit's extra rules, which take over two
-  hours at this size. Separate runs with them found no marker on two
-  earlier layouts of the same outline; the layout of run 21 was not run
-  with them, and a run on run 19's layout was stopped unfinished.
+  hours at this size. A separate run with them on the release layout is
+  reported in the release record (Inverell-RJA Runs, release 1.1).
 - The port budgets of the hand-off SDC name clock pins inside the block,
   which a chip-level SDC must keep or replace by its own latency figures.
-- The views ask of ``rst_fabric_n`` up to 0.37 ns more hold than the block
-  needs (section 1), which costs the chip margin on that reset.
-- This layout is not released: its ``make signoff`` ends with the view
-  check's failure above, and the sign-off command's release run was not
-  run. A clean clone rebuilt it byte for byte and its whole sign-off passed.
-  Release 1.0 (commit 2691428) is the last release.
+- The views of release 1.0 are superseded (section 1.1).
 
 9 Run
 -----
 
-The figures of this document come from the layout built from the flow of
-commit 6e3f22b, its whole sign-off and ``make check`` on it (Inverell-RJA
-Runs, run 21, and the record of the reset trees). The densities of section
+The figures of this document come from the layout of release 1.1, built
+from the flow of commit 3093a39, its whole sign-off and ``make check`` on it
+(Inverell-RJA Runs, run 22, and the record of release 1.1). The densities of section
 7 come from run 8.

@@ -60,4 +60,10 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        (trees at ports)
 21     ``reset_trees.rst``         4   GDS, flow     +0.418     0          +0.120    n/a       n/a  2,148,181
        (SRAM hold 0.20 ns)         4   sign-off      +0.293     0          +0.117    n/a       0    2,148,181
+22     ``release_1_1.rst``         4   GDS, flow     +0.460     0          +0.124    n/a       n/a  2,145,678
+       (reset port chains,         4   sign-off      +0.349     0          +0.117    n/a       0    2,145,678
+       release 1.1)
+23     ``release_1_1.rst``         4   GDS, flow     +0.418     0          +0.122    n/a       n/a  2,147,592
+       (port buffer at pin,        4   clock check   failed     n/a        n/a       n/a       n/a  2,147,592
+       reverted)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
