@@ -54,7 +54,7 @@ foreach sram $srams {
   read_lef [sram_view $sram lef]
 }
 read_db $out_dir/6_final.odb
-flow_cut_resistance
+flow_extraction_cuts
 
 extract_parasitics -ext_model_file $rules
 write_spef $spef_dir/inverell_rja_$corner.spef

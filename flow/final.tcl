@@ -32,6 +32,7 @@ drt::check_drc -output_file $report_dir/6_final_drc.rpt
 # Extracted timing
 # ----------------------------------------------------------------------------
 
+flow_check_cuts
 extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/6_final.spef
 foreach corner $corners {

@@ -34,16 +34,12 @@ proc flow_read_kit {} {
   }
 }
 
-# The platform's RC script gives each via a tenth of the resistance that the
-# kit's technology LEF states, and the database keeps it, so that the
-# estimates and the extraction of the flow would see vias ten times too
-# light. Sign-off extracts with the LEF's values, and so does the flow: each
-# cut layer gets its LEF resistance again.
-proc flow_cut_resistance {} {
+# Resistance of each cut layer in the kit's technology LEF, in ohms a cut
+proc flow_lef_cuts {} {
   set source [open $::tech_lef r]
   set layer ""
   set type ""
-  set found 0
+  set cuts {}
   while {[gets $source line] >= 0} {
     set words [regexp -all -inline {[^\s;]+} $line]
     switch -- [lindex $words 0] {
@@ -52,14 +48,50 @@ proc flow_cut_resistance {} {
       END { if {[lindex $words 1] eq $layer} { set layer "" } }
       RESISTANCE {
         if {$layer ne "" && $type eq "CUT" && [string is double -strict [lindex $words 1]]} {
-          set_layer_rc -via $layer -resistance [expr {[lindex $words 1] / 1000.0}]
-          incr found
+          dict set cuts $layer [lindex $words 1]
         }
       }
     }
   }
   close $source
-  if {$found == 0} { error "flow_cut_resistance: no cut resistance in $::tech_lef" }
+  if {![dict size $cuts]} { error "flow_lef_cuts: no cut resistance in $::tech_lef" }
+  return $cuts
+}
+
+# The platform's RC script gives each via a tenth of the resistance that the
+# kit's technology LEF states, and the database keeps it, so that the
+# estimates and the extraction of the flow would see vias ten times too
+# light. Sign-off extracts with the LEF's values, and so does the flow: each
+# cut layer gets its LEF resistance again. The command takes the Liberty's
+# unit of resistance (kohm), so a stage calls it once the Liberty is read.
+proc flow_cut_resistance {} {
+  dict for {layer ohms} [flow_lef_cuts] {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+  }
+  flow_check_cuts
+}
+
+# An extraction without the Liberty sets each cut layer's resistance in ohms
+# directly, as sign-off does
+proc flow_extraction_cuts {} {
+  dict for {layer ohms} [flow_lef_cuts] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  flow_check_cuts
+}
+
+# Stops where a cut layer of the database differs from the LEF's resistance
+# by more than 0.1%: a wrong unit would give vias a thousandth of it
+proc flow_check_cuts {} {
+  set faults {}
+  dict for {layer ohms} [flow_lef_cuts] {
+    set held [[[ord::get_db_tech] findLayer $layer] getResistance]
+    if {abs($held - $ohms) > 0.001 * $ohms} { lappend faults "$layer $held ohm (LEF $ohms)" }
+  }
+  if {[llength $faults]} {
+    error "flow_check_cuts: cut resistance differs from the technology LEF: [join $faults {, }]"
+  }
+  puts "flow_check_cuts: [dict size [flow_lef_cuts]] cut layers at the technology LEF's resistance"
 }
 
 # The flow times the func mode with the test pins free, which also covers the
