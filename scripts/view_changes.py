@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--new", action="append", default=[], metavar="CORNER=FILE", required=True)
     parser.add_argument("--slew", type=float, default=0.0966, help="input and clock slew, ns")
     parser.add_argument("--load", type=float, default=0.015, help="output load, pF")
+    parser.add_argument("--old-name", default="Old", help="name of the old release in the table")
+    parser.add_argument("--new-name", default="New", help="name of the new release in the table")
     parser.add_argument("--skip", action="append", default=[], metavar="PATTERN",
                         help="leave out the pins that match, for a table of the others")
     args = parser.parse_args()
@@ -106,17 +108,18 @@ def main():
     print(f"Views compared at an input and clock slew of {args.slew} ns and an output load of {args.load} pF"
           + (f", without {', '.join(args.skip)}." if args.skip else "."))
     print()
-    widths = (6, 24, 8, 8, 30, 8, 8, 9)
+    widths = (6, 24, 8, 8, 36, 8, 8, 9)
     rule = "  ".join("=" * width for width in widths)
     print(rule)
-    print("  ".join(text.ljust(width) for text, width in zip(
-        ("Corner", "Figure", "Figures", "Moved", "Largest change at", "Old ns", "New ns", "Change"), widths)))
+    heads = ("Corner", "Figure", "Figures", "Moved", "Largest change at",
+             args.old_name + " ns", args.new_name + " ns", "Change")
+    print("  ".join(text.ljust(width) for text, width in zip(heads, widths)).rstrip())
     print(rule)
     for corner, label, count, moved, key, was, now in rows:
         where = f"``{key[0]}``" if key[0] == key[1] else f"``{key[0]}`` ({key[1]})"
         print("  ".join(text.ljust(width) for text, width in zip(
             (corner, label, str(count), str(moved), where, f"{was:.3f}", f"{now:.3f}",
-             f"{1000 * (now - was):+.0f} ps"), widths)))
+             f"{1000 * (now - was):+.0f} ps"), widths)).rstrip())
     print(rule)
     for note in notes:
         print(f"- {note}")
