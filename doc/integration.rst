@@ -43,8 +43,9 @@ Each Liberty view is written from the routed layout in a session with only
 its own corner loaded, and timed with the parasitics of that corner, so that
 the fast view carries the fast clock-to-output. Every SPEF is extracted with
 the kit's rules and the via resistance of the technology LEF, as sign-off
-extracts the layout; the views of release 1.0 had vias at a tenth of it and
-are superseded (section 1.1). The hand-off SDC is written
+extracts the layout, and the extraction stops where a cut layer differs from
+the LEF. The views of release 1.0 had vias at a tenth of it and are
+superseded (section 1.1). The hand-off SDC is written
 from the final database with the port budgets, exceptions and case analysis
 resolved to numbers, and needs no file of the sign-off installation. A port
 budget is referenced to the clock pin of the port register nearest the mean
@@ -69,16 +70,16 @@ pins and at data pins is held to the worse of both. ``rst_core_n`` has no
 clocked budget and is not compared. The largest differences of run 22,
 view less block, are listed in the following table; every figure is within
 its tolerance. ``rst_fabric_n`` agrees within 0.1 ps at every corner (setup
-0.613 ns and hold 0.146 ns against ``clk_fabric`` at the slow corner). The
-largest clock-to-output difference, 8.9 ps (``res_data[107]``, slow), is
+0.653 ns and hold 0.133 ns against ``clk_fabric`` at the slow corner). The
+largest clock-to-output difference, 8.3 ps (``res_data[107]``, slow), is
 small because every output has a buffer of its own beside its pin.
 
 ======  ===============  ===============  ===================  ===================
 Corner  Setup            Hold             Clock-to-out, late   Clock-to-out, early
 ======  ===============  ===============  ===================  ===================
-slow    +1.8 ps          +0.3 ps          -8.9 ps              -7.8 ps
-typ     +3.0 ps          +0.3 ps          -5.1 ps              -4.3 ps
-fast    +3.9 ps          +0.3 ps          -2.5 ps              -2.6 ps
+slow    +1.8 ps          +0.3 ps          -8.2 ps              -8.3 ps
+typ     +3.0 ps          +0.4 ps          -4.6 ps              -4.8 ps
+fast    +3.9 ps          +0.3 ps          -2.3 ps              -3.1 ps
 ======  ===============  ===============  ===================  ===================
 
 1.1 Erratum: the views of release 1.0
@@ -89,47 +90,48 @@ every SPEF at a tenth of the technology LEF's resistance, and its layout had
 strings of repair buffers on the resets and delay cells as output buffers.
 They are superseded by those of release 1.1. A chip that was timed with the
 1.0 views must be timed again with the 1.1 views. The largest change of each
-figure between the two, new less old, is listed in the following tables
-(``scripts/view_changes.py``, at an input and clock slew of 0.0966 ns and an
-output load of 15 fF; the clock insertion is the views' clock tree path).
+figure between the two, new less old, is listed in the following tables,
+which ``scripts/view_changes.py`` printed for the views of run 22 (at an
+input and clock slew of 0.0966 ns and an output load of 15 fF; the clock
+insertion is the views' clock tree path).
 "Moved" counts the figures that changed by more than 10 ps. The first table
 covers every pin; in it the fabric reset takes the largest input changes,
 because its repair strings gave way to a designed path (section 5). The
 second leaves out both reset pins.
 
-======  ========================  =======  =====  ====================================  ========  ========  =========
-Corner  Figure                    Figures  Moved  Largest change at                     1.0 ns    1.1 ns    Change
-======  ========================  =======  =====  ====================================  ========  ========  =========
-slow    input setup               68       58     ``rst_fabric_n`` (``clk_fabric``)     4.442     0.613     -3829 ps
-slow    input hold                66       61     ``rst_fabric_n`` (``clk_fabric``)     -2.042    0.146     +2188 ps
-typ     input setup               68       58     ``rst_fabric_n`` (``clk_fabric``)     2.693     0.395     -2298 ps
-typ     input hold                66       56     ``rst_fabric_n`` (``clk_core``)       -0.884    0.428     +1312 ps
-fast    input setup               68       56     ``rst_fabric_n`` (``clk_fabric``)     1.707     0.276     -1431 ps
-fast    input hold                66       54     ``rst_fabric_n`` (``clk_core``)       -0.574    0.262     +836 ps
-======  ========================  =======  =====  ====================================  ========  ========  =========
+======  ========================  ========  ========  ====================================  ========  ========  =========
+Corner  Figure                    Figures   Moved     Largest change at                     1.0 ns    1.1 ns    Change
+======  ========================  ========  ========  ====================================  ========  ========  =========
+slow    input setup               68        65        ``rst_fabric_n`` (clk_fabric)         4.442     0.653     -3789 ps
+slow    input hold                66        62        ``rst_fabric_n`` (clk_core)           -1.452    0.736     +2188 ps
+typ     input setup               68        64        ``rst_fabric_n`` (clk_fabric)         2.693     0.430     -2263 ps
+typ     input hold                66        57        ``rst_fabric_n`` (clk_core)           -0.884    0.443     +1327 ps
+fast    input setup               68        62        ``rst_fabric_n`` (clk_fabric)         1.707     0.306     -1401 ps
+fast    input hold                66        64        ``rst_fabric_n`` (clk_core)           -0.574    0.287     +861 ps
+======  ========================  ========  ========  ====================================  ========  ========  =========
 
-======  ========================  =======  =====  ====================================  ========  ========  =========
-Corner  Figure                    Figures  Moved  Largest change at                     1.0 ns    1.1 ns    Change
-======  ========================  =======  =====  ====================================  ========  ========  =========
-slow    input setup               64       54     ``ahb_hwdata[16]``                    0.363     1.687     +1324 ps
-slow    input hold                64       59     ``ahb_hwdata[18]``                    0.377     -0.412    -789 ps
-slow    clock-to-output, late     236      231    ``res_valid``                         4.488     3.543     -945 ps
-slow    clock-to-output, early    236      232    ``res_valid``                         4.271     3.408     -863 ps
-slow    clock insertion, late     2        1      ``clk_core``                          2.425     2.106     -320 ps
-slow    clock insertion, early    2        1      ``clk_core``                          2.017     1.828     -189 ps
-typ     input setup               64       54     ``ahb_hwdata[16]``                    0.197     0.940     +742 ps
-typ     input hold                64       54     ``ahb_hwdata[18]``                    0.248     -0.174    -422 ps
-typ     clock-to-output, late     236      227    ``res_valid``                         2.714     2.172     -543 ps
-typ     clock-to-output, early    236      228    ``res_valid``                         2.562     2.082     -480 ps
-typ     clock insertion, late     2        1      ``clk_core``                          1.507     1.327     -179 ps
-typ     clock insertion, early    2        1      ``clk_core``                          1.272     1.158     -114 ps
-fast    input setup               64       52     ``ahb_hwdata[16]``                    0.117     0.522     +405 ps
-fast    input hold                64       52     ``ahb_hwdata[18]``                    0.163     -0.071    -234 ps
-fast    clock-to-output, late     236      222    ``res_valid``                         1.698     1.386     -312 ps
-fast    clock-to-output, early    236      227    ``res_valid``                         1.626     1.339     -287 ps
-fast    clock insertion, late     2        1      ``clk_core``                          0.971     0.874     -96 ps
-fast    clock insertion, early    2        1      ``clk_core``                          0.840     0.768     -72 ps
-======  ========================  =======  =====  ====================================  ========  ========  =========
+======  ========================  ========  ========  ====================================  ========  ========  =========
+Corner  Figure                    Figures   Moved     Largest change at                     1.0 ns    1.1 ns    Change
+======  ========================  ========  ========  ====================================  ========  ========  =========
+slow    input setup               64        61        ``ahb_hwdata[16]`` (clk_fabric)       0.363     1.655     +1292 ps
+slow    input hold                64        60        ``ahb_hwdata[18]`` (clk_fabric)       0.377     -0.379    -756 ps
+slow    clock-to-output, late     236       229       ``res_valid`` (clk_core)              4.488     3.625     -863 ps
+slow    clock-to-output, early    236       230       ``res_valid`` (clk_core)              4.271     3.488     -782 ps
+slow    clock insertion, late     2         2         ``clk_core``                          2.425     2.175     -250 ps
+slow    clock insertion, early    2         2         ``clk_core``                          2.017     1.890     -127 ps
+typ     input setup               64        60        ``ahb_hwdata[16]`` (clk_fabric)       0.197     0.905     +708 ps
+typ     input hold                64        55        ``ahb_hwdata[18]`` (clk_fabric)       0.248     -0.138    -385 ps
+typ     clock-to-output, late     236       212       ``res_valid`` (clk_core)              2.714     2.259     -456 ps
+typ     clock-to-output, early    236       225       ``res_valid`` (clk_core)              2.562     2.167     -395 ps
+typ     clock insertion, late     2         2         ``clk_core``                          1.507     1.404     -102 ps
+typ     clock insertion, early    2         2         ``clk_fabric``                        0.671     0.727     +56 ps
+fast    input setup               64        58        ``ahb_hwdata[16]`` (clk_fabric)       0.117     0.489     +371 ps
+fast    input hold                64        62        ``ahb_hwdata[18]`` (clk_fabric)       0.163     -0.037    -199 ps
+fast    clock-to-output, late     236       194       ``res_valid`` (clk_core)              1.698     1.470     -228 ps
+fast    clock-to-output, early    236       192       ``res_valid`` (clk_core)              1.626     1.421     -205 ps
+fast    clock insertion, late     2         2         ``clk_fabric``                        0.485     0.522     +37 ps
+fast    clock insertion, early    2         1         ``clk_fabric``                        0.453     0.501     +48 ps
+======  ========================  ========  ========  ====================================  ========  ========  =========
 
 The AHB inputs (``clk_fabric``) ask up to 1.3 ns more setup at the slow
 corner than in release 1.0 and up to 0.8 ns less hold. In run 22,
@@ -137,8 +139,13 @@ corner than in release 1.0 and up to 0.8 ns less hold. In run 22,
 2.4 ns, 1.8 ns of it in its pin's buffer and one repair buffer, both
 ``sg13g2_buf_1``; why the repair chose them, and the other inputs' changes,
 were not traced. The 1.1 figures lie well inside the 10 ns budgets. The
-result link outputs and the clock insertion are faster, so chip-level hold
-against ``res_*`` must be timed again with the 1.1 views.
+result link outputs and the insertion of ``clk_core`` are faster and that of
+``clk_fabric`` is up to 56 ps later, so chip-level hold against ``res_*``
+and the AHB ports must be timed again with the 1.1 views. Views built
+between the two releases, none of them released, had vias at a thousandth
+of the LEF's resistance in their SPEF, since that extraction set them in
+the wrong unit; the views of release 1.1 are the first with the LEF's
+values.
 
 2 Outline and pins
 ------------------
@@ -217,16 +224,16 @@ routed layout with the parasitics of each corner and nominal delays, are
 listed in the following table (``make check-clocks``). The targets of the
 specification's section 8.1 are met. Sign-off gives a mean insertion of
 2.077 ns and a spread of 0.205 ns at the slow corner, and a skew of
-0.066 ns among the port registers. The timing views include the insertion
+0.066 ns among the port registers, in agreement with the table. The timing views include the insertion
 delay.
 
 ==============  ======  ===================  ===================  =============
 Clock           Corner  Insertion, mean      Insertion, range     Skew
 ==============  ======  ===================  ===================  =============
-``clk_core``    slow    2.019 ns             1.912 to 2.111 ns    0.199 ns
-``clk_core``    fast    0.820 ns             0.764 to 0.859 ns    0.095 ns
-``clk_fabric``  slow    1.092 ns             1.067 to 1.108 ns    0.041 ns
-``clk_fabric``  fast    0.452 ns             0.447 to 0.456 ns    0.009 ns
+``clk_core``    slow    2.082 ns             1.970 to 2.179 ns    0.209 ns
+``clk_core``    fast    0.890 ns             0.838 to 0.934 ns    0.096 ns
+``clk_fabric``  slow    1.130 ns             1.113 to 1.149 ns    0.036 ns
+``clk_fabric``  fast    0.492 ns             0.485 to 0.500 ns    0.015 ns
 ==============  ======  ===================  ===================  =============
 
 The block's port budgets are counted from the mean arrival of its own clock
@@ -286,20 +293,20 @@ pin's buffer, the chain and a tree of three levels; ``rst_core_n`` crosses
 1.8 mm to its synchronizers through six, of which two are repair buffers on
 the wire from its pin's buffer to the chain. The views include their delay.
 In run 22 the recovery and removal slack at the fabric reset pins, with the
-reset released at its budget of 10 ns, are listed in the following table
-against run 21, whose fabric reset ran through strings of up to 29 repair
-buffers.
+reset released at its budget of 10 ns and each corner's parasitics, are
+listed in the following table against run 21, whose fabric reset ran
+through strings of up to 29 repair buffers.
 
 ======  ==================  ==================  ==================  ==================
 Corner  Recovery, run 21    Recovery, run 22    Removal, run 21     Removal, run 22
 ======  ==================  ==================  ==================  ==================
-slow    +3.890 ns           +7.761 ns           +3.637 ns           +1.081 ns
-typ     +6.052 ns           +8.361 ns           +2.186 ns           +0.673 ns
-fast    +7.261 ns           +8.703 ns           +1.388 ns           +0.444 ns
+slow    +3.865 ns           +7.673 ns           +3.646 ns           +1.149 ns
+typ     +6.025 ns           +8.275 ns           +2.198 ns           +0.738 ns
+fast    +7.232 ns           +8.621 ns           +1.401 ns           +0.504 ns
 ======  ==================  ==================  ==================  ==================
 
-The views of run 22 give ``rst_fabric_n`` a setup of 0.613 ns and a hold of
-0.146 ns against ``clk_fabric`` at the slow corner (0.276 and 0.036 ns at
+The views of run 22 give ``rst_fabric_n`` a setup of 0.653 ns and a hold of
+0.133 ns against ``clk_fabric`` at the slow corner (0.306 and 0.033 ns at
 the fast corner), equal to the block's within 0.1 ps; run 21's gave 4.382
 and -2.300 ns.
 

@@ -80,16 +80,16 @@ Judged at global route against run 21 (the flow's reports at nominal RC),
 the worst recovery slack rose from +3.67 to +4.39 ns at the slow corner and
 the worst removal slack from +0.200 to +0.266 ns at the fast corner, with
 ``clk_core`` setup at +0.603 against +0.568 ns. On the routed layouts, with
-each corner's extracted parasitics and the reset released at its 10 ns
-budget, the worst recovery and removal slack at the fabric reset pins read
-as follows.
+each corner's parasitics extracted by the corrected extraction of section 3
+and the reset released at its 10 ns budget, the worst recovery and removal
+slack at the fabric reset pins read as follows.
 
 ======  ==================  ==================  ==================  ==================
 Corner  Recovery, run 21    Recovery, run 22    Removal, run 21     Removal, run 22
 ======  ==================  ==================  ==================  ==================
-slow    +3.890 ns           +7.761 ns           +3.637 ns           +1.081 ns
-typ     +6.052 ns           +8.361 ns           +2.186 ns           +0.673 ns
-fast    +7.261 ns           +8.703 ns           +1.388 ns           +0.444 ns
+slow    +3.865 ns           +7.673 ns           +3.646 ns           +1.149 ns
+typ     +6.025 ns           +8.275 ns           +2.198 ns           +0.738 ns
+fast    +7.232 ns           +8.621 ns           +1.401 ns           +0.504 ns
 ======  ==================  ==================  ==================  ==================
 
 2 The view check
@@ -109,20 +109,46 @@ same way). On run 21's views it then passes at all three corners, with
 lowers every hold constraint of ``rst_fabric_n`` by about 90 ns and must
 fail on both clocks' figures (commit 3093a39); it does.
 
-At ``rst_fabric_n`` against ``clk_fabric`` the views and the block read:
+At ``rst_fabric_n`` against ``clk_fabric`` the views read as follows, and
+the block timed alone with the same parasitics agrees within 0.1 ps
+(``make check-views``; run 21's views as built, run 22's from the corrected
+extraction of section 3).
 
 ======  ==============================  ==============================
 Corner  Run 21, setup and hold          Run 22, setup and hold
 ======  ==============================  ==============================
-slow    4.382 and -2.300 ns             0.613 and 0.146 ns
-typ     2.641 and -1.400 ns             0.395 and 0.071 ns
-fast    1.671 and -0.898 ns             0.276 and 0.036 ns
+slow    4.382 and -2.300 ns             0.653 and 0.133 ns
+typ     2.641 and -1.400 ns             0.430 and 0.063 ns
+fast    1.671 and -0.898 ns             0.306 and 0.033 ns
 ======  ==============================  ==============================
 
-in the views and, within 0.1 ps, in the block timed alone (``make
-check-views``).
+3 The hand-off extraction
+-------------------------
 
-3 Working checkout
+Reading the views' slow SPEF against sign-off's extraction of run 22 showed
+far lighter wires: ``reset_tree4_chain_1_net`` had 576 ohm there and
+1,042 ohm in sign-off's, ``clk_core``'s port net 20 against 181 ohm. The
+extraction for the views (``flow/corner_spef.tcl``) had set the vias' LEF
+resistance with the RC command before any Liberty was read, so that the
+value meant for kohm was taken in ohms: every hand-off SPEF since the via
+fix after release 1.0, and so the views, the clock check and the stage
+report, saw vias at a thousandth of their resistance. The flow's own stages
+read the Liberty first and were right (its final SPEF gives the net
+1,036 ohm). Commit f0a9f79 sets each cut layer in ohms for that extraction,
+as sign-off does, and ``flow_check_cuts`` stops any stage or extraction
+whose cut layers differ from the LEF by more than 0.1%; on the old path it
+fails on all seven cut layers::
+
+    flow_check_cuts: cut resistance differs from the technology LEF: Cont 0.022 ohm (LEF 22.0), Via1 0.02 ohm (LEF 20), ...
+
+The corrected SPEF gives the two nets 1,036 and 180 ohm. Run 22's views
+were written again from it, and ``make check-views``, ``check-clocks`` and
+``check-stages`` passed on them (largest view difference 8.3 ps; clock
+insertion 1.970 to 2.179 ns at the slow corner, against 1.912 to 2.111 ns
+with the light vias, now in line with sign-off's mean of 2.077 ns; shortest
+stage 5.342 ns). The layout does not change.
+
+4 Working checkout
 ------------------
 
 Run 22 was built from the flow of commit 3093a39 in the working checkout.
@@ -140,27 +166,30 @@ folder gave the same final DEF byte for byte. Its whole sign-off, run with
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS inverell_rja: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-``make check`` on the same layout passed every own check (floorplan,
-hand-off SDC, views, arbiter proof, scan shift, reset X, latency, stages,
-fanout, clock figures, feed points, unit map) and every bad case failed as
-expected.
+``make check`` on the same layout, still with the light-via views, passed
+every own check (floorplan, hand-off SDC, views, arbiter proof, scan shift,
+reset X, latency, stages, fanout, clock figures, feed points, unit map) and
+every bad case failed as expected.
 
 Run 23 moved each reset port's buffer to its pin before the chain was laid
 (commit 9bedee5), which took ``rst_core_n`` from six repeaters to four. Its
 clock tree, however, came out 0.4 ns later: ``make check-clocks`` read
-2.280 to 2.519 ns of insertion on ``clk_core`` at the slow corner, above
-the 2.5 ns of the specification's section 8.1, against 1.912 to 2.111 ns in
-run 22. The change was reverted (commit 2ac1be1), and run 22 is the
+2.280 to 2.519 ns of insertion on ``clk_core`` at the slow corner with the
+light vias (2.352 to 2.576 ns extracted again with the LEF's), above the
+2.5 ns of the specification's section 8.1, against 1.912 to 2.111 ns
+(1.970 to 2.179 ns) in run 22. The change was reverted (commit 2ac1be1), and run 22 is the
 release layout; its sign-off was not repeated on run 23.
 
-4 Against release 1.0
+5 Against release 1.0
 ---------------------
 
 The main figures of release 1.1 are listed against release 1.0 in the
 following table. Slack is sign-off's, worst over each mode and corner; the
-clock figures are ``make check-clocks`` with each corner's views SPEF, for
-release 1.0 extracted again with the LEF's via resistance (with its own
-light-via SPEF and the check of its day it read a skew of 0.267 ns).
+clock figures are ``make check-clocks`` with each corner's SPEF from the
+corrected extraction, for release 1.0 too (with its own SPEF, vias at a
+tenth, and the check of its day it read a skew of 0.267 ns). By these
+figures release 1.0 missed section 8.1's insertion and skew targets at the
+slow corner; release 1.1 meets them.
 
 ==================================  ======================  ======================
 Figure                              Release 1.0 (run 16)    Release 1.1 (run 22)
@@ -171,15 +200,15 @@ Hold, func, slow / typ / fast       +0.338 / 0.216 / 0.125  +0.363 / 0.208 / 0.1
 Hold, shift, slow / typ / fast      +0.338 / 0.216 / 0.125  +0.363 / 0.208 / 0.117
 Recovery, slow / typ / fast         +0.354 / 3.130 / 4.690  +4.548 / 5.558 / 6.116
 Removal, slow / typ / fast          +0.675 / 0.387 / 0.237  +0.697 / 0.403 / 0.248
-``clk_core`` insertion, slow        2.146 to 2.430 ns       1.912 to 2.111 ns
-``clk_core`` skew, slow / fast      0.283 / 0.079 ns        0.199 / 0.095 ns
-``clk_fabric`` insertion, slow      1.066 to 1.109 ns       1.067 to 1.108 ns
-``clk_fabric`` skew, slow / fast    0.043 / 0.019 ns        0.041 / 0.009 ns
+``clk_core`` insertion, slow        2.230 to 2.551 ns       1.970 to 2.179 ns
+``clk_core`` skew, slow / fast      0.321 / 0.106 ns        0.209 / 0.096 ns
+``clk_fabric`` insertion, slow      1.134 to 1.181 ns       1.113 to 1.149 ns
+``clk_fabric`` skew, slow / fast    0.046 / 0.026 ns        0.036 / 0.015 ns
 Sign-off clock mean and spread      2.368 and 0.322 ns      2.077 and 0.205 ns
 Static IR drop, VDD / VSS           0.063% / 0.057%         0.066% / 0.052%
 Power (typical, workload)           87.6 mW (clock 24.5)    87.3 mW (clock 24.4)
 Cell area (sign-off)                1,581,721 um2           1,580,422 um2
-View check                          passed (old check)      passed, within 8.9 ps
+View check                          passed (old check)      passed, within 8.3 ps
 Deepest reset string                29 repeaters            6 repeaters
 ==================================  ======================  ======================
 
