@@ -381,8 +381,9 @@ The following limits of the layout concern the chip.
   their stated periods during the reset, with about 10 ns of margin
   (section 5).
 - Sign-off's DRC ran without the kit's extra rules, which take over two
-  hours at this size. A separate run with them on the release layout is
-  reported in the release record (Inverell-RJA Runs, release 1.1).
+  hours at this size. A separate run with them on the release layout found
+  no marker in any rule group (Inverell-RJA Runs, release 1.1); density was
+  not checked there (section 7).
 - The port budgets of the hand-off SDC name clock pins inside the block,
   which a chip-level SDC must keep or replace by its own latency figures.
 - The views of release 1.0 are superseded (section 1.1).

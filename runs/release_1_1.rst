@@ -79,7 +79,12 @@ them, ahead of the chain.
 Judged at global route against run 21 (the flow's reports at nominal RC),
 the worst recovery slack rose from +3.67 to +4.39 ns at the slow corner and
 the worst removal slack from +0.200 to +0.266 ns at the fast corner, with
-``clk_core`` setup at +0.603 against +0.568 ns. On the routed layouts, with
+``clk_core`` setup at +0.603 against +0.568 ns. At the fabric reset pins
+alone, with the flow's global-route estimate, recovery read +3.658 ns in
+run 21 and +7.330 ns in run 22 at the slow corner (+7.021 and +8.280 ns
+fast), and removal +3.798 and +1.416 ns (+1.535 and +0.755 ns fast). The
+views were judged on the routed layout only, since they are written from
+it. On the routed layouts, with
 each corner's parasitics extracted by the corrected extraction of section 3
 and the reset released at its 10 ns budget, the worst recovery and removal
 slack at the fabric reset pins read as follows.
@@ -215,3 +220,108 @@ Deepest reset string                29 repeaters            6 repeaters
 The views of the two releases differ by up to 3.8 ns at the fabric reset
 and up to 1.3 ns elsewhere (``ahb_hwdata[16]`` setup, slow); the integration
 notes' section 1.1 lists the largest change of each figure at each corner.
+
+6 Clean clone
+-------------
+
+The release commit is cc4774f (tag ``v1.1``). A clean clone of it, with
+``build/`` empty, ran ``make signoff`` (synthesis, layout, GDS, views, model
+check, hand-off, the whole sign-off and ``make check``) at the default of 8
+threads, and then the sign-off command's release run, both from the clone's
+folder. The final DEF was the same byte for byte as that of run 22, the
+three Liberty views the same as those written again for run 22 after the
+via fix, and the GDS the same but for its date records. The lock check does
+not apply in the clone, because the locked limits are compared only where
+their reference copy lies beside the checkout; in the working checkout it
+passed in run 22's sign-off.
+
+``make signoff``, whose whole sign-off compared the recorded figures::
+
+    PASS  slack        36 of 36 items passed, 517 s
+    PASS  lvs          11 of 11 items passed, 1873 s
+    PASS  drc          3 of 3 items passed, 1974 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inverell_rja: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+``make check`` in the same run passed every own check (floorplan, hand-off
+SDC, views, arbiter proof, scan shift, reset X, latency, stages, fanout,
+clock figures, feed points, unit map) and every bad case failed as
+expected; ``make signoff`` ended with status 0. Its clock figures equal
+those of section 3. The hand-off folder held the 21 files of its manifest,
+each matching its SHA-256 and naming commit cc4774f.
+
+``signoff run signoff/inverell_rja.toml --release``::
+
+    PASS  slack        36 of 36 items passed, 697 s
+    PASS  lvs          11 of 11 items passed, 1859 s
+    PASS  drc          3 of 3 items passed, 1922 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inverell_rja: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The release run found nothing open.
+
+``.ci/run`` in another clean clone of the same commit, with an empty home
+folder, passed in 746 s.
+
+7 The kit's extra DRC rules
+---------------------------
+
+Sign-off leaves the kit's extra rules out for a release of over 10,000
+cells. A separate run of the DRC check alone, from a copy of the
+configuration with ``extra_rules = true``, ran on the GDS of run 22 (the
+same as the release GDS but for its date records) on one core for each
+group, in 9,013 s (2.5 hours), most of it in the first extra group::
+
+    PASS  drc          3 of 3 items passed, 9013 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+No group of rules reported a marker.
+
+=============  ====================  =======  ========
+Rule group     Categories reported   Markers  Time s
+=============  ====================  =======  ========
+front end      41                    0        886
+back end       540                   0        1,079
+wells          9                     0        895
+extra, 1st     179                   0        8,577
+extra, 2nd     1                     0        793
+extra, 3rd     1                     0        1,988
+extra, 4th     1                     0        2,224
+extra, 5th     2                     0        4,489
+extra, 6th     88                    0        1,412
+=============  ====================  =======  ========
+
+A run with the extra rules on run 21's GDS, started earlier, was stopped
+after 85 minutes in favour of the release layout: four of its six extra
+groups had finished without a marker, and the first and last had not. A
+first run on run 22's GDS was stopped after 35 minutes for run 23, and one
+on run 23's GDS after 13 minutes when run 23 was dropped; the run above
+then started again from the beginning.
+
+8 Views
+-------
+
+The hand-off folder of the clean clone holds the following views (bytes).
+
+=================================  ===========
+File                               Size
+=================================  ===========
+``inverell_rja.gds``               126,862,048
+``inverell_rja.lef``               131,724
+``inverell_rja_slow.lib``          888,545
+``inverell_rja_typ.lib``           921,448
+``inverell_rja_fast.lib``          934,052
+``inverell_rja.v``                 13,330,860
+``inverell_rja_physical.v``        24,198,957
+``inverell_rja_slow.spef``         160,717,408
+``inverell_rja_typ.spef``          156,359,363
+``inverell_rja_fast.spef``         150,012,771
+``inverell_rja_func.sdc``          134,965
+``inverell_rja_shift.sdc``         135,133
+``inverell_rja_scan_chains.txt``   766,221
+=================================  ===========
+

@@ -66,4 +66,8 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
 23     ``release_1_1.rst``         4   GDS, flow     +0.418     0          +0.122    n/a       n/a  2,147,592
        (port buffer at pin,        4   clock check   failed     n/a        n/a       n/a       n/a  2,147,592
        reverted)
+24     ``release_1_1.rst``         4   DRC, extra    n/a        n/a        n/a       n/a       n/a  2,148,181
+       (run 21's layout, stopped)
+25     ``release_1_1.rst``         4   DRC, extra    n/a        n/a        n/a       n/a       0    2,145,678
+       (release 1.1 layout)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
