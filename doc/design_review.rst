@@ -141,3 +141,83 @@ spans, the SRAM capture timing at the slow corner, the cross-block table read
 within one cycle, the port budgets, the address map and table capacities, the
 beat packing, the latency sum, the AHB feed rate and the bank sharing in steady
 state were worked through and showed no fault.
+
+3 Review of the release 1.2 change
+----------------------------------
+
+The clear sequence of release 1.2 (interface section 6.2) and its making as
+an ECO were reviewed once more, from the requirements, the plan of the change
+and release 1.1's RTL and documents. The reading looked for cases in which
+the planned sequence still lets a stale pointer, a lost or repeated
+observation or a hung port through, or in which the ECO cannot be signed off.
+The first draft had a request from the fabric side alone, resets that dropped
+the handshake levels, and spare cells. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - ``clk_fabric`` is gated while ``rst_core_n`` pulses for 1 us with
+       entries queued (write pointer 40, read pointer 32). A copy of the
+       compute reset taken on ``clk_fabric`` never falls, the fabric side
+       never requests a clear, and the FIFO is never emptied.
+     - high
+     - Each reset pin sets a clear flag in its own domain asynchronously,
+       held until the sequence takes it. The compute side's flag reaches the
+       fabric side through a synchronizer and raises the request.
+     - Run ``reset_clocks`` (``clk_fabric`` stopped across a compute reset
+       in mid-traffic); the proof of the clear (``make check-clear-proof``)
+   * - 16
+     - The request is high, the compute side has acknowledged and holds its
+       synchronizer, and the write pointer is not yet cleared. ``clk_core``
+       stops and ``rst_fabric_n`` pulses, dropping the request. The compute
+       side then reads the low request as the end of the sequence and
+       dispatches entries 0 to 36 against a read pointer of 0.
+     - high
+     - No reset moves a handshake level toward idle, and the level
+       synchronizers keep their state through a reset of one domain. Only
+       both resets together return the levels to idle. A reset in any phase
+       runs the sequence again.
+     - Run ``reset_clocks`` (a reset in each phase of the sequence with the
+       other clock stopped); the proof of the clear
+   * - 17
+     - A pose-table read waits for its bank when ``clk_core`` stops and
+       ``rst_fabric_n`` pulses. After the restart the host writes
+       ``CTRL.run``, the old read completes against the new request, the
+       write ends OKAY and ``run`` stays 0.
+     - high
+     - The compute side holds its register and table port idle from the
+       first edge of a sequence to its end, which cancels the compute half
+       of the interrupted access.
+     - Run ``reset_clocks`` (a table read waiting for its bank across a
+       fabric reset with ``clk_core`` stopped, then register writes and
+       reads)
+   * - 18
+     - A compute-register read waits with HREADYOUT low when
+       ``rst_fabric_n`` falls. An ERROR for it could only land on the first
+       transfer after the release.
+     - medium
+     - ERROR is given only to accesses that a compute reset interrupts. A
+       transfer cut by a fabric reset is abandoned by the master, and the
+       sequence cancels its compute half. Accesses that need the compute
+       side get ERROR while ``FIFO_STAT`` bit 16 is 1 (interface section
+       6.3).
+     - Run ``reset_clocks`` (an access in the first cycle after each
+       release, with each clock slow and stopped during the other's reset)
+   * - 19
+     - Spare cells with tied inputs across the strip serve no function, and
+       their tie nets and the fill around them would be routed again
+       everywhere.
+     - medium
+     - No spare cells. The ECO copies the changed cones into the routed
+       database and places the new cells beside the reset control and the
+       fabric logic.
+     - The frozen check of the ECO's sign-off and its goals on cells
+       added and nets routed again (Inverell-RJA Runs, release 1.2)

@@ -274,7 +274,7 @@ shift  fast    +6.877 ns     +0.117 ns
 
 ``rst_fabric_n`` must be released synchronously to ``clk_fabric``.
 ``rst_core_n`` can be released at any time. Each reset must last at least 5
-``clk_fabric`` cycles (100 ns) with both clocks running. After power-up the
+``clk_fabric`` cycles (100 ns). After power-up the
 host must write the camera registers and both tables before it sets
 ``CTRL.run``, since they have no reset.
 
@@ -310,12 +310,17 @@ The views of run 22 give ``rst_fabric_n`` a setup of 0.653 ns and a hold of
 the fast corner), equal to the block's within 0.1 ps; run 21's gave 4.382
 and -2.300 ns.
 
-Both clocks must run at their stated periods while either reset is asserted.
-A fabric reset clears the FIFO write pointer on the third ``clk_fabric`` edge
-after the pin falls (at least 40 ns), and the compute side must hold its copy
-of the pointer before that, which takes up to four ``clk_core`` edges (30 ns
-at 7.5 ns). A compute clock slower than 10 ns during a fabric reset can let
-the compute side read a stale FIFO entry.
+A reset of one domain empties the FIFO through the clear sequence of the
+interface document (section 6.2), which waits for both clocks and never ends
+early, so either clock can run slow or stand still while the other domain is
+in reset, as it does while a PLL locks. No rule on the ratio of the clocks
+remains. With both clocks running at their stated periods, ``FIFO_STAT`` bit
+16 falls and the FIFO accepts beats at most 13 ``clk_fabric`` and 9
+``clk_core`` edges (328 ns) after the later release. A host that polls bit 16
+after a reset before it writes the FIFO or reaches the compute side gets no
+ERROR. Accesses to ``ID`` and ``FIFO_STAT`` are answered in the first cycle
+after the release. ``rst_core_n`` must span 4 rising edges of ``clk_core`` in
+addition to the 5 ``clk_fabric`` cycles, so that the bank ports take it.
 
 6 Scan
 ------

@@ -75,7 +75,7 @@ Offset   Name            Side  Access    Contents
 0x004    ``CTRL``        core  RW        [0] ``run``: the dispatcher reads the FIFO
 0x008    ``FIFO_STAT``   fab   RO/W1C    [6:0] free space in whole bursts (0 to 64),
                                          [8] sticky overflow (write 1 to clear),
-                                         [16] compute side in reset
+                                         [16] FIFO clear in progress (section 6.2)
 0x00C    ``OBS_DONE``    core  RO        observations sent on the result link, modulo 2^32
 0x100+   ``CAM`` *c*     core  RW        camera *c* parameters, 0x20 apart (table 2.2)
 =======  ==============  ====  ========  ==============================================
@@ -177,11 +177,12 @@ Space is decided once per entry, on its low beat. The rules are these.
   effect. This covers the high beat after a refused low beat and the high
   beat after a reset of either domain.
 - A second low beat with the held flag set rewrites the held low half.
-- Either reset clears the held flag.
+- Either reset, and every clear of the FIFO, clears the held flag.
 
-FIFO writes have no wait state. While the compute side is in reset
-(``FIFO_STAT`` bit 16), every FIFO beat is answered with ERROR and has no
-effect. A read in the FIFO window is answered with ERROR.
+FIFO writes have no wait state. While a clear is in progress (``FIFO_STAT``
+bit 16, section 6.2), every FIFO beat is answered with ERROR and has no
+effect, and the free space reads 0. A read in the FIFO window is answered
+with ERROR.
 
 3.3 Reading the FIFO
 ~~~~~~~~~~~~~~~~~~~~
@@ -284,22 +285,23 @@ Both beats of one observation are never separated by a beat of another.
 released synchronously to ``clk_fabric`` by the SoC, and it drives the fabric
 logic directly, so the slave takes a transfer in the first cycle after the
 release. ``rst_core_n`` is asserted asynchronously and released through a
-two-stage reset synchronizer on ``clk_core``. Each reset also reaches the
-other clock domain through a two-stage synchronizer, asserted and released
-synchronously to that domain's clock, so that no register of the other domain
-is cleared between two of its clock edges. What each reset clears is listed in
-the following table.
+two-stage reset synchronizer on ``clk_core``. Neither reset clears the FIFO
+or the handshake of the other domain directly. Each one asks for a clear of
+the FIFO, which a handshake between the domains then carries out (section
+6.2), so the outcome does not depend on the ratio of the clocks, and either
+clock can be slow or stopped during the other domain's reset. What each reset
+clears is listed in the following table.
 
 =========================================  ==============  ==============
 State                                      rst_fabric_n    rst_core_n
 =========================================  ==============  ==============
-AHB slave state, buffers, held flag        cleared         cleared
+AHB slave state, buffers, held flag        cleared         cleared by the
+                                                           clear sequence
 Overflow bit of ``FIFO_STAT``              cleared         kept
-FIFO write and read pointers, and their    cleared         cleared
-synchronizers (the FIFO is emptied)
-Request and acknowledge handshake          cleared         cleared
-(both sides)
-Dispatcher                                 cleared         cleared
+FIFO write and read pointers, and their    cleared by the  cleared by the
+synchronizers (the FIFO is emptied)        clear sequence  clear sequence
+Register and table handshake (both sides)  cleared         cleared
+Dispatcher                                 kept            cleared
 ``CTRL.run``, ``OBS_DONE``                 kept            cleared
 Lanes, fetch, bank arbiter, output queue   kept            cleared
 (results in flight)
@@ -308,39 +310,90 @@ Camera registers                           kept            kept
 Pose and landmark tables, FIFO contents    kept            kept
 =========================================  ==============  ==============
 
-After ``rst_fabric_n`` alone, the results of observations read from the FIFO
-before the reset reached the compute side leave normally, each exactly once.
-Observations still in the FIFO are discarded. After ``rst_core_n``, no result
-of an observation read before the reset leaves. The camera registers and the
-tables have no reset and hold unknown values after power-up until the host
-writes them.
+After ``rst_fabric_n`` alone, the results of observations that the
+dispatcher read from the FIFO before the clear reached the compute side
+leave normally, each exactly once. Observations still in the FIFO are
+discarded. After ``rst_core_n``, no result of an observation read before the
+reset leaves. The camera registers and the tables have no reset and hold
+unknown values after power-up until the host writes them.
 
-A table write that reached the compute side before the reset is performed
-completely or not at all, and no other table word changes. Memory control
-pins are driven from registers that a reset clears only at a clock edge of
-their own domain.
+A table write that reached the compute side before the reset or the clear is
+performed completely or not at all, and no other table word changes. Memory
+control pins are driven from registers that a reset clears only at a clock
+edge of their own domain.
 
-6.2 Access during and after reset
+6.2 Clear sequence
+~~~~~~~~~~~~~~~~~~
+
+A clear is wanted from the moment either reset pin is asserted. The pin sets
+a flag in its own domain, asynchronously, which stays set until the sequence
+below has taken it, so a reset that the other clock never samples still
+empties the FIFO once that clock runs. The sequence is a four-phase
+handshake, a clear request from the fabric side and an acknowledge from the
+compute side, each crossing on a two-stage synchronizer.
+
+1. With the handshake idle and ``rst_fabric_n`` released, the fabric side
+   raises the request if its own flag or the compute side's flag, seen
+   through a synchronizer, is set. From then on it holds its synchronizer of
+   the read pointer, reports no free space and accepts no FIFO beat.
+2. The compute side, out of reset, takes the request. From the first edge at
+   which it sees the request (or its own flag) it holds its synchronizer of
+   the write pointer, offers no entry to the dispatcher and holds the
+   register and table port idle, which cancels the compute half of any
+   access in progress. It then clears its read pointer and the Gray copy of
+   it, clears its flag and raises the acknowledge.
+3. The fabric side, on the acknowledge, clears its write pointer and the Gray
+   copy, the free count and the held flag, and drops the request.
+4. The compute side drops the acknowledge. It releases its synchronizer and
+   offers entries again from the third edge after that.
+5. The fabric side, on the falling acknowledge, releases its synchronizer
+   and reports space and accepts beats from the fourth edge after that.
+
+A reset never returns the request or the acknowledge to idle, and the two
+synchronizers of these levels keep their state through a reset of one
+domain, so a side that leaves reset reads the true level of the other side
+and never takes a reset value for the next phase. Only both resets together,
+each seen by the other domain, return both levels to idle. A reset in any
+phase sets its flag again, and a further sequence runs once the current one
+has ended. A slow or stopped clock lengthens the sequence and never ends it
+early.
+
+6.3 Access during and after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
-OKAY, and no transfer is accepted. While the compute side is in reset
-(``FIFO_STAT`` bit 16 is 1), every access that needs it (registers on the
-compute side, both tables and FIFO writes) is answered with a two-cycle ERROR
-response. A transfer already waiting on the handshake when the compute reset
-arrives ends the same way. Fabric-side registers (``ID`` and ``FIFO_STAT``)
-answer normally. ``FIFO_STAT`` bit 16 falls within 4 ``clk_fabric`` cycles
-after the compute side leaves reset, and the compute side accepts a request
-in the first cycle after that.
+OKAY, and no transfer is accepted. A transfer that the fabric reset
+interrupts is abandoned by the master, which the same HRESETn resets, and the
+clear sequence cancels its compute half.
 
-6.3 Minimum reset length
+``FIFO_STAT`` bit 16 is 1 from the first ``clk_fabric`` edge at which the
+fabric side sees a clear wanted until it accepts beats again (step 5), and
+from the first edge after the release of ``rst_fabric_n``. While it is 1,
+every access that needs the compute side or the FIFO (registers on the
+compute side, both tables and FIFO writes) is answered with a two-cycle
+ERROR response, and the free space in ``FIFO_STAT`` reads 0. A register or
+table access already waiting on the handshake when a compute reset is seen
+ends with ERROR the same way. Fabric-side registers (``ID`` and
+``FIFO_STAT``) answer normally, from the first cycle after the release. A
+host that waits for bit 16 to read 0 before it writes the FIFO or reaches
+the compute side gets no ERROR from a reset.
+
+With both clocks running at their stated periods, bit 16 falls and the FIFO
+accepts its first beat at most 13 ``clk_fabric`` edges and 9 ``clk_core``
+edges after the later release of the last reset, 328 ns at the nominal
+periods. The compute side accepts a request and offers entries before the
+fabric side, so the first observation written after bit 16 falls is read
+normally. While either clock is slow or stopped, the sequence waits for it.
+
+6.4 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each reset must stay asserted for at least 5 cycles of ``clk_fabric``
-(100 ns) with both clocks running. The length covers the two-stage
-synchronizer of the other domain (up to 3 cycles of that clock, at most 3
-``clk_fabric`` cycles), one cycle to clear the handshake and the dispatcher,
-and one cycle of margin. Both resets together obey the same bound.
+(100 ns). ``rst_core_n`` must in addition span at least 4 rising edges of
+``clk_core``, because the bank ports take the compute reset at a clock edge
+of their own. Neither reset needs the other domain's clock to run. Both
+resets return the handshake to idle only when each is seen by the other
+domain, which the same lengths give with both clocks running.
 
 7 Requests that meet
 --------------------
@@ -373,9 +426,14 @@ observation in the output queue
 ``res_ready`` low                              Results wait in the output queue; when it has no
                                                room the lanes stall
 Fabric reset during a FIFO write, read or      Section 6; the held flag is cleared, no partial
-handshake                                      entry is ever read
+handshake                                      entry is ever read, the compute half of the
+                                               access is cancelled
 Compute reset during a FIFO write, read or     Section 6; the waiting transfer gets ERROR
 handshake
+A reset during a clear sequence, with either   Section 6.2; the sequence completes and runs
+clock slow or stopped                          again, no stale entry is read
+Access in the first cycle after a reset        ``ID`` and ``FIFO_STAT`` answer OKAY; others
+                                               get ERROR until ``FIFO_STAT`` bit 16 falls
 =============================================  ================================================
 
 8 Handshake timing
