@@ -119,7 +119,12 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp | $(if $(4),$(4),$(SYNTH_NETLIST))
 	$$(call run_stage,$(1),$(2))
 endef
 
+# A folder that another script fills (the ECO's) takes FLOW_STAGES=no, so
+# that its databases are read as they stand and never made by these stages
+FLOW_STAGES ?= yes
+ifeq ($(FLOW_STAGES),yes)
 $(foreach stage,$(STAGES),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))),$(word 4,$(subst :, ,$(stage))))))
+endif
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(BUILD)/6_final.odb
 

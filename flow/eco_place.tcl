@@ -1,0 +1,192 @@
+# ============================================================================
+# eco_place.tcl
+# New cells legalized, clocked and scan-enabled
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+flow_load eco_1_netlist
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+set added {}
+set source [open $report_dir/eco_added.txt r]
+while {[gets $source line] >= 0} {
+  if {$line ne ""} { lappend added $line }
+}
+close $source
+array set new {}
+foreach name $added { set new($name) 1 }
+
+# ----------------------------------------------------------------------------
+# Legal places for the new cells
+# ----------------------------------------------------------------------------
+
+# Fill goes now and comes back in the fill stage. Every start cell is locked
+# around the legalization, so only the new cells move.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[info exists new([$inst getName])]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set moved 0
+foreach name $added {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts "eco_place: $name [[$inst getMaster] getName] at [format %.2f [expr {$x / double($micron)}]] [format %.2f [expr {$y / double($micron)}]]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock and scan enable of the new registers
+# ----------------------------------------------------------------------------
+
+# Clock domain of every flop from the chains: chain 0 is clk_fabric
+array set domain {}
+set source [open $report_dir/scan_chains.txt r]
+while {[gets $source line] >= 0} {
+  if {[regexp {^chain (\d+) (\S+)} $line -> chain clock]} continue
+  if {[string trim $line] ne ""} { set domain([string trim $line]) $clock }
+}
+close $source
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr loads }
+  }
+  return $loads
+}
+
+# Leaf nets of each clock and the scan enable's nets, by the pins they feed
+array set leaves {}
+set enables {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists new($name)] || ![info exists domain($name)]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net ne "NULL"} { set leaves($domain($name),[$clock_net getName]) $clock_net }
+  set enable_net [[$inst findITerm SCE] getNet]
+  if {$enable_net ne "NULL"} { dict set enables [$enable_net getName] $enable_net }
+}
+
+# The nearest net whose driver has room under the fanout limit of 8
+proc eco_nearest {nets inst} {
+  lassign [eco_centre $inst] x y
+  set best ""
+  set best_distance 0
+  foreach net $nets {
+    if {[eco_loads $net] >= 8} continue
+    set driver [flow_tree_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [eco_centre $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco_place: no net with room for [$inst getName]" }
+  return [list $best $best_distance]
+}
+
+set touched {}
+foreach name $added {
+  set inst [$block findInst $name]
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  if {![info exists domain($name)]} { error "eco_place: $name is in no chain" }
+  set clock_nets {}
+  foreach key [array names leaves $domain($name),*] { lappend clock_nets $leaves($key) }
+  lassign [eco_nearest $clock_nets $inst] net distance
+  [$inst findITerm CLK] connect $net
+  lappend touched [$net getName]
+  puts "eco_place: $name clocked from [$net getName], [format %.1f [expr {$distance / double($micron)}]] um from its buffer"
+  lassign [eco_nearest [dict values $enables] $inst] net distance
+  [$inst findITerm SCE] connect $net
+  lappend touched [$net getName]
+  puts "eco_place: $name scan enable from [$net getName], [format %.1f [expr {$distance / double($micron)}]] um"
+}
+
+set channel [open $report_dir/eco_touched_nets.txt a]
+foreach name [lsort -unique $touched] { puts $channel $name }
+close $channel
+puts "eco_place: [llength [lsort -unique $touched]] clock and scan enable nets touched"
+
+# ----------------------------------------------------------------------------
+# Repair confined to the touched nets and the new cells
+# ----------------------------------------------------------------------------
+
+# Every other net and cell is kept from the repair, so that it may buffer a
+# touched net and size a new cell but change nothing of the start. The new
+# cones come from synthesis unbuffered, and the macro enables and the port
+# buffers' nets gained loads.
+set open_nets {}
+set source [open $report_dir/eco_touched_nets.txt r]
+while {[gets $source line] >= 0} {
+  if {$line ne ""} { dict set open_nets $line 1 }
+}
+close $source
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $open_nets [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend kept_nets $net
+}
+set kept_insts {}
+foreach inst [$block getInsts] {
+  if {[info exists new([$inst getName])] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend kept_insts $inst
+}
+set existing {}
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+flow_sram_hold_guard
+repair_timing -hold -hold_margin $hold_margin
+
+foreach net $kept_nets { $net setDoNotTouch 0 }
+foreach inst $kept_insts { $inst setDoNotTouch 0 }
+
+# The repair's buffers join the new cells, and are legalized with the rest
+# locked
+set repaired {}
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} { lappend repaired [$inst getName] }
+}
+puts "eco_place: the repair added [llength $repaired] cells"
+foreach name $repaired { set new($name) 1 }
+set locked {}
+foreach inst [$block getInsts] {
+  if {[info exists new([$inst getName])]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+set channel [open $report_dir/eco_added.txt a]
+foreach name $repaired { puts $channel $name }
+close $channel
+
+flow_save eco_2_place
