@@ -24,8 +24,9 @@ foreach name $added { set new($name) 1 }
 # Legal places for the new cells
 # ----------------------------------------------------------------------------
 
-# Fill goes now and comes back in the fill stage. Every start cell is locked
-# around the legalization, so only the new cells move.
+# Fill goes now and comes back in the fill stage. Every start cell stays
+# locked through the whole stage, the repair's own legalization included, so
+# only the new cells move.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -36,9 +37,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement
 
 set moved 0
@@ -123,9 +121,6 @@ foreach name $added {
   puts "eco_place: $name scan enable from [$net getName], [format %.1f [expr {$distance / double($micron)}]] um"
 }
 
-set channel [open $report_dir/eco_touched_nets.txt a]
-foreach name [lsort -unique $touched] { puts $channel $name }
-close $channel
 puts "eco_place: [llength [lsort -unique $touched]] clock and scan enable nets touched"
 
 # ----------------------------------------------------------------------------
@@ -142,6 +137,7 @@ while {[gets $source line] >= 0} {
   if {$line ne ""} { dict set open_nets $line 1 }
 }
 close $source
+foreach name $touched { dict set open_nets $name 1 }
 set kept_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $open_nets [$net getName]]} continue
@@ -165,7 +161,7 @@ repair_timing -hold -hold_margin $hold_margin
 foreach net $kept_nets { $net setDoNotTouch 0 }
 foreach inst $kept_insts { $inst setDoNotTouch 0 }
 
-# The repair's buffers join the new cells, and are legalized with the rest
+# The repair's buffers join the new cells, and are legalized with the start
 # locked
 set repaired {}
 foreach inst [$block getInsts] {
@@ -173,20 +169,123 @@ foreach inst [$block getInsts] {
 }
 puts "eco_place: the repair added [llength $repaired] cells"
 foreach name $repaired { set new($name) 1 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[info exists new([$inst getName])]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
-set channel [open $report_dir/eco_added.txt a]
+set channel [open $report_dir/eco_added_place.txt w]
 foreach name $repaired { puts $channel $name }
+close $channel
+
+# ----------------------------------------------------------------------------
+# Port buffers of the AHB inputs
+# ----------------------------------------------------------------------------
+
+# The pin buffers of the AHB inputs came out of the start's placement as the
+# smallest buffer, and the setup repair strung buf_1 and buf_2 cells behind
+# some, which cost up to 1.8 ns of the input's budget. Those repair buffers
+# went with the old cones of the FIFO and handshake words, so the pin
+# buffers now drive the new cones. Each pin buffer that is a buf_1 or buf_2
+# takes the largest of buf_4 and buf_2 that fits where it stands, with the
+# placement's padding to its neighbour, and keeps its corner, so that no
+# start cell moves. The repair has already run, so
+# nothing sizes them back.
+set port_sizes {}
+foreach bterm [flow_switching_inputs] {
+  if {![string match ahb_* [$bterm getName]]} continue
+  set loads [flow_port_loads $bterm]
+  if {![llength $loads]} continue
+  if {[llength $loads] != 1} { error "eco_place: [$bterm getName] has [llength $loads] loads" }
+  set inst [[lindex $loads 0] getInst]
+  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+    lappend port_sizes [$inst getName] {sg13g2_buf_4 sg13g2_buf_2}
+  }
+}
+
+# Right edge of the free span beside a cell, fill counted as free
+proc eco_free_right {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set right -1
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox yMin] == [$box yMin] && [$rbox xMin] <= [$box xMin] && [$box xMax] <= [$rbox xMax]} {
+      set right [$rbox xMax]
+    }
+  }
+  if {$right < 0} { error "eco_place: [$inst getName] stands in no row" }
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [string match sg13g2_fill_* [[$other getMaster] getName]]} continue
+    set obox [$other getBBox]
+    if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax] || [$obox xMin] < [$box xMax]} continue
+    set right [expr {min($right, [$obox xMin])}]
+  }
+  return $right
+}
+
+# Whether a cell overlaps another one, fill aside
+proc eco_overlaps {inst} {
+  set box [$inst getBBox]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst || [string match sg13g2_fill_* [[$other getMaster] getName]]} continue
+    set obox [$other getBBox]
+    if {[$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin] &&
+        [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set resized 0
+foreach {name masters} $port_sizes {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "eco_place: no port buffer $name" }
+  set right [eco_free_right $inst]
+  set from [[$inst getMaster] getName]
+  foreach master $masters {
+    set cell [[ord::get_db] findMaster $master]
+    set pad [expr {$place_pad_detail * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    if {[[$inst getBBox] xMin] + [$cell getWidth] + $pad > $right} continue
+    if {$master ne $from} {
+      $inst swapMaster $cell
+      if {[eco_overlaps $inst]} {
+        $inst swapMaster [[ord::get_db] findMaster $from]
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+      incr resized
+      puts "eco_place: $name from $from to $master in place"
+    }
+    break
+  }
+}
+puts "eco_place: $resized port buffers resized"
+
+# ----------------------------------------------------------------------------
+# Spacing of the scan-mode net
+# ----------------------------------------------------------------------------
+
+# The buffered scan_mode net runs 2.1 mm beside switching data wires and
+# selects the reset bypass muxes. Its estimated coupling noise reaches half
+# the supply, so it is routed again at twice the spacing, which the
+# extraction rules couple to nothing.
+create_ndr -name reset_noise_space -spacing *2 -width *1
+foreach name {port_buffer28601} {
+  if {[$block findNet $name] eq "NULL"} { error "eco_place: no net $name" }
+  assign_ndr -ndr reset_noise_space -net $name
+  lappend touched $name
+}
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set channel [open $report_dir/eco_touched_place.txt w]
+foreach name [lsort -unique $touched] { puts $channel $name }
 close $channel
 
 flow_save eco_2_place

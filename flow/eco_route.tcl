@@ -12,12 +12,14 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 set touched {}
-set source [open $report_dir/eco_touched_nets.txt r]
-while {[gets $source line] >= 0} {
-  set net [$block findNet $line]
-  if {$line ne "" && $net ne "NULL" && ![$net isSpecial]} { lappend touched $net }
+foreach file {eco_touched_nets.txt eco_touched_place.txt} {
+  set source [open $report_dir/$file r]
+  while {[gets $source line] >= 0} {
+    set net [$block findNet $line]
+    if {$line ne "" && $net ne "NULL" && ![$net isSpecial]} { lappend touched $net }
+  }
+  close $source
 }
-close $source
 
 # Nets that the repair made have no wires yet
 foreach net [$block getNets] {

@@ -134,13 +134,24 @@ eco-handoff: $(ECO_BUILD)/6_final.odb
 
 # Exceptions of the frozen check against the cells that the ECO changed
 ECO_EXCEPT = $(PYTHON_EXE) scripts/eco_except.py --removed $(ECO_BUILD)/reports/eco_removed.txt \
-             --added $(ECO_BUILD)/reports/eco_added.txt --final-def $(ECO_BUILD)/6_final.def
+             --added $(ECO_BUILD)/reports/eco_added.txt --added $(ECO_BUILD)/reports/eco_added_place.txt \
+             --final-def $(ECO_BUILD)/6_final.def
 
 eco-except: $(ECO_BUILD)/6_final.odb
 	$(ECO_EXCEPT) --config $(ECO_CONFIG)
 
 eco-except-check: $(ECO_BUILD)/6_final.odb
 	$(ECO_EXCEPT) --config $(ECO_CONFIG) --check
+
+# Exceptions of an older ECO must fail the check
+ECO_EXCEPT_CASE = $(CHECK_CASES)/eco_except_stale
+
+eco-except-check-case:
+	@mkdir -p $(CHECK_OUT)/cases
+	@$(EXPECT_FAILURE) --expected $(ECO_EXCEPT_CASE)/expected.txt --log $(CHECK_OUT)/cases/eco_except.log -- \
+	  $(PYTHON_EXE) scripts/eco_except.py --check --removed $(ECO_EXCEPT_CASE)/removed.txt \
+	  --added $(ECO_EXCEPT_CASE)/added.txt --final-def $(ECO_EXCEPT_CASE)/final.def \
+	  --config $(ECO_EXCEPT_CASE)/stale.toml
 
 # The floorplan and scan targets on the ECO's final layout
 eco-floorplan-check: $(ECO_BUILD)/6_final.odb
@@ -149,11 +160,12 @@ eco-floorplan-check: $(ECO_BUILD)/6_final.odb
 
 # Every check of the project on the ECO's layout and patched RTL; the bad
 # cases that read the start's placement run on the start
-ECO_LAYOUT_CHECKS = $(filter-out floorplan-check floorplan-check-case,$(CHECKS))
+ECO_LAYOUT_CHECKS = $(filter-out floorplan-check floorplan-check-case,$(CHECKS)) \
+                    check-reset-noise check-reset-noise-case
 
-eco-check: eco-floorplan-check eco-except-check floorplan-check-case
+eco-check: eco-floorplan-check eco-except-check eco-except-check-case floorplan-check-case
 	$(ECO_SUB) $(ECO_LAYOUT_CHECKS)
 
-.PHONY: eco-handoff eco-except eco-except-check eco-floorplan-check eco-check
+.PHONY: eco-handoff eco-except eco-except-check eco-except-check-case eco-floorplan-check eco-check
 
 endif

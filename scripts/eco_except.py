@@ -47,7 +47,7 @@ def def_components(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--removed', required=True, help='cells removed by the netlist stage')
-    parser.add_argument('--added', required=True, help='cells added by the netlist stage')
+    parser.add_argument('--added', required=True, action='append', help='cells added by an ECO stage')
     parser.add_argument('--final-def', required=True, help="the ECO's final DEF")
     parser.add_argument('--scan-flops', default='sg13g2_sdf', help='prefix of the scan flops')
     parser.add_argument('--config', required=True)
@@ -69,7 +69,7 @@ def main():
                     masters[match.group(1)] = match.group(2)
 
     removed = [name for name in read_list(args.removed) if name not in final]
-    added = [name for name in read_list(args.added)
+    added = [name for path in args.added for name in read_list(path)
              if masters.get(name, '').startswith(args.scan_flops)]
     names = sorted({name.replace('\\', '') for name in removed + added})
 
