@@ -153,10 +153,14 @@ foreach inst [$block getInsts] {
 set existing {}
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 
+# The reset and tie trees stay as built too: the new loads took tree nets
+# with room, and a repair there would lengthen a reset's string
+flow_hold_trees 1
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 flow_sram_hold_guard
 repair_timing -hold -hold_margin $hold_margin
+flow_hold_trees 0
 
 foreach net $kept_nets { $net setDoNotTouch 0 }
 foreach inst $kept_insts { $inst setDoNotTouch 0 }

@@ -105,6 +105,7 @@ def main():
     parser.add_argument('--scan-twin', action='append', default=[], help='PLAIN=SCAN master pair')
     parser.add_argument('--clock-port', action='append', default=['clk_core', 'clk_fabric'])
     parser.add_argument('--prefix', default='eco_')
+    parser.add_argument('--fanout-limit', type=int, default=8, help="the Liberty's fanout limit")
     parser.add_argument('--chains', required=True, help="the start layout's scan chains")
     parser.add_argument('--chains-out', required=True, help='the chains after the ECO')
     parser.add_argument('--tcl', required=True)
@@ -299,11 +300,20 @@ def main():
         return found
 
     trees = {}
+    assigned = defaultdict(int)
 
+    def live_loads(net):
+        return sum(1 for load in layout.loads.get(net, [])
+                   if load[0] == 'port' or (load[1], load[2]) not in cut and load[1] not in swept) + assigned[net]
+
+    # The nearest net of the tree that still has room under the fanout limit,
+    # so that the repair need not lengthen a reset's string of repeaters
     def port_net(port, where):
         if port not in trees:
             trees[port] = [entry for entry in port_tree(port) if entry[0] != port or len(port_tree(port)) == 1]
-        best = min(trees[port], key=lambda entry: math.dist(entry[1], where))
+        ranked = sorted(trees[port], key=lambda entry: math.dist(entry[1], where))
+        best = next((entry for entry in ranked if live_loads(entry[0]) < args.fanout_limit), ranked[0])
+        assigned[best[0]] += 1
         return best[0]
 
     # ------------------------------------------------------------------------
