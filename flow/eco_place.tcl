@@ -129,8 +129,8 @@ puts "eco_place: [llength [lsort -unique $touched]] clock and scan enable nets t
 
 # Every other net and cell is kept from the repair, so that it may buffer a
 # touched net and size a new cell but change nothing of the start. The new
-# cones come from synthesis unbuffered, and the macro enables and the port
-# buffers' nets gained loads.
+# cones come from synthesis unbuffered and unsized for their wires, and the
+# macro enables and the port buffers' nets gained loads.
 set open_nets {}
 set source [open $report_dir/eco_touched_nets.txt r]
 while {[gets $source line] >= 0} {
@@ -158,6 +158,7 @@ foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 flow_hold_trees 1
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
 flow_sram_hold_guard
 repair_timing -hold -hold_margin $hold_margin
 flow_hold_trees 0

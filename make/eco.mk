@@ -65,9 +65,13 @@ ECO_TWINS   = --scan-twin sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 --scan-twin sg13g2_df
 
 ECO_START_NETLIST = $(ECO_START_BUILD)/synth_m$(LANE_MULTIPLIERS)/synth.v
 
+# Instances of the units whose RTL the patch changes
+ECO_SCOPE = u_reset_control u_fifo_write u_fifo_read u_ahb_slave
+
 $(ECO_BUILD)/eco_change.json: $(ECO_NETLIST) $(ECO_START_NETLIST) scripts/eco_cones.py
 	@mkdir -p $(ECO_LOGS)
 	$(PYTHON_EXE) scripts/eco_cones.py --old $(ECO_START_NETLIST) --new $(ECO_NETLIST) $(ECO_LIBERTY) \
+	  $(addprefix --scope ,$(ECO_SCOPE)) \
 	  --out $@ > $(ECO_LOGS)/eco_cones.log || { tail -5 $(ECO_LOGS)/eco_cones.log; exit 1; }
 	@head -1 $(ECO_LOGS)/eco_cones.log
 

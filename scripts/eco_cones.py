@@ -244,6 +244,31 @@ class Netlist:
         memo[net] = value
         return value
 
+    def leaves(self, net, memo):
+        """Names of the leaves that a net's cone reads"""
+        if net in memo:
+            return memo[net]
+        source = self.driver.get(net)
+        if source is None:
+            value = frozenset()
+        elif source[0] == 'port':
+            value = frozenset([f'port:{source[1]}'])
+        else:
+            _, name, pin = source
+            kind = self.kind(name)
+            master, pins = self.insts[name]
+            if kind in ('register', 'macro'):
+                value = frozenset([f'{name}/{pin}'])
+            elif kind == 'tie':
+                value = frozenset([f'tie:{pin}'])
+            else:
+                memo[net] = frozenset()
+                value = frozenset().union(*(self.leaves(input_net, memo)
+                                            for input_pin, input_net in pins.items()
+                                            if pin_direction(self.cells, master, input_pin) != 'output'))
+        memo[net] = value
+        return value
+
     def cone_cells(self, net, found):
         source = self.driver.get(net)
         if source is None or source[0] == 'port':
@@ -266,9 +291,23 @@ WORD = (1 << 64) - 1
 EXPRESSIONS = {}
 
 
+def random_word(name, index, part):
+    return int.from_bytes(hashlib.sha256(f'{name}#{index}#{part}'.encode()).digest()[:8], 'little')
+
+
 def leaf_values(name, rounds):
-    return tuple(int.from_bytes(hashlib.sha256(f'{name}#{index}'.encode()).digest()[:8], 'little')
-                 for index in range(rounds))
+    """Random words of a leaf: a third of the rounds even, a third mostly ones
+    and a third mostly zeros, so that wide conjunctions and disjunctions
+    switch too"""
+    values = []
+    for index in range(rounds):
+        word = random_word(name, index, 0)
+        if index % 3 == 1:
+            word |= random_word(name, index, 1) | random_word(name, index, 2)
+        elif index % 3 == 2:
+            word &= random_word(name, index, 1) & random_word(name, index, 2)
+        values.append(word)
+    return tuple(values)
 
 
 def evaluate(function, values):
@@ -295,7 +334,9 @@ def main():
                         help='endpoint pins left to the clock tree')
     parser.add_argument('--out', required=True, help='JSON of the change')
     parser.add_argument('--list', action='store_true', help='print the endpoints however many')
-    parser.add_argument('--rounds', type=int, default=8, help='64-bit random words a leaf')
+    parser.add_argument('--rounds', type=int, default=24, help='64-bit random words a leaf')
+    parser.add_argument('--scope', action='append', default=[],
+                        help='instance of a unit whose RTL the patch changes')
     parser.add_argument('--max-endpoints', type=int, default=2000,
                         help='fail above this many changed endpoints')
     args = parser.parse_args()
@@ -309,22 +350,39 @@ def main():
 
     old_points = old.endpoints()
     new_points = new.endpoints()
-    # Cones are compared by function over random values of their leaves,
-    # because synthesis restructures logic far from the change
+    old_registers = {name for name in old.insts if old.kind(name) == 'register'}
+    new_registers = {name for name in new.insts if new.kind(name) == 'register'}
+    removed = sorted(old_registers - new_registers)
+    added = sorted(new_registers - old_registers)
+
+    # Cones are compared by their function over random values of their
+    # leaves, because synthesis restructures logic far from the change, and
+    # by the registers of the changed units and the added and removed ones
+    # that they read: a cone that reads another of those is changed even
+    # where random values cannot tell, since a rare term may differ.
+    # Registers elsewhere are left out of that comparison, since synthesis
+    # merges equal registers differently from one run to the next.
+    scoped = set(added) | set(removed)
+    for name in old_registers | new_registers:
+        if any(name.startswith(prefix + '.') for prefix in args.scope):
+            scoped.add(name)
+
+    def scoped_leaves(netlist, net, memo):
+        return {leaf for leaf in netlist.leaves(net, memo) if leaf.rsplit('/', 1)[0] in scoped}
+
     old_memo = {}
     new_memo = {}
+    old_leaves = {}
+    new_leaves = {}
     changed = []
     for point, net in sorted(new_points.items()):
         if point.split('/')[-1] in args.skip_pin:
             continue
         if point not in old_points or \
+                scoped_leaves(old, old_points[point], old_leaves) != scoped_leaves(new, net, new_leaves) or \
                 old.signature(old_points[point], old_memo, args.rounds) != new.signature(net, new_memo, args.rounds):
             changed.append(point)
 
-    old_registers = {name for name in old.insts if old.kind(name) == 'register'}
-    new_registers = {name for name in new.insts if new.kind(name) == 'register'}
-    removed = sorted(old_registers - new_registers)
-    added = sorted(new_registers - old_registers)
     for name in old.insts:
         if old.kind(name) == 'macro' and name not in new.insts:
             raise SystemExit(f'FAIL eco_cones: macro {name} is missing from the new netlist')
