@@ -238,8 +238,12 @@ def read_liberty(path, slew, load):
             tables = {table: lookup(template, values)
                       for table, template, values in re.findall(r"(\w+)\((\w+)\) \{\s*values\((.*?)\);", arc, re.S)}
             if kind.group(1) in ("setup_rising", "hold_rising"):
-                figures[(name, related.group(1), kind.group(1).split("_")[0])] = \
-                    max(tables["rise_constraint"], tables["fall_constraint"])
+                # An input that only a reset's release times, as the fabric
+                # reset in release 1.2, has a rising constraint alone
+                constraints = [tables[table] for table in ("rise_constraint", "fall_constraint") if table in tables]
+                if not constraints:
+                    raise SystemExit(f"FAIL view_check: {name} has a {kind.group(1)} arc with no constraint table")
+                figures[(name, related.group(1), kind.group(1).split("_")[0])] = max(constraints)
             elif kind.group(1) == "rising_edge":
                 delays = [tables[table] for table in ("cell_rise", "cell_fall") if table in tables]
                 # Early times stand in the arcs with an sdf_cond
