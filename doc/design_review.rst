@@ -151,8 +151,9 @@ and release 1.1's RTL and documents. The reading looked for cases in which
 the planned sequence still lets a stale pointer, a lost or repeated
 observation or a hung port through, or in which the ECO cannot be signed off.
 The first draft had a request from the fabric side alone, resets that dropped
-the handshake levels, and spare cells. The findings are listed in the
-following table.
+the handshake levels, and spare cells. Findings 1 and 13 keep their cases
+and their runs, and their fix is now the clear sequence. The findings are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1

@@ -270,6 +270,48 @@ foreach {name masters} $port_sizes {
 }
 puts "eco_place: $resized port buffers resized"
 
+# A pin buffer that stays small drives the new cones through a buffer of
+# its own beside it, as the start's repair buffers did before they went
+# with the old cones: the short wire is all that the small cell drives.
+set repeated 0
+foreach {name masters} $port_sizes {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_1" && [[$inst getMaster] getName] ne "sg13g2_buf_2"} continue
+  set net [[flow_tree_output $inst] getNet]
+  if {![dict exists $open_nets [$net getName]]} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq $antenna_cell} continue
+    lappend pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  }
+  if {![llength $pins]} continue
+  lassign [eco_centre $inst] x y
+  set before [llength [$block getInsts]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name eco_port_buffer -net_name eco_port_net
+  incr repeated
+}
+puts "eco_place: $repeated small pin buffers given a buffer beside them"
+
+# The new buffers are legalized with every start cell still locked
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[string match eco_port_buffer* [$inst getName]]} {
+    lappend buffers [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+detailed_placement
+check_placement
+set channel [open $report_dir/eco_added_place.txt a]
+foreach name $buffers { puts $channel $name }
+close $channel
+
 # ----------------------------------------------------------------------------
 # Spacing of the scan-mode net
 # ----------------------------------------------------------------------------

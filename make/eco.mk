@@ -159,13 +159,13 @@ eco-except-check-case:
 
 # The floorplan and scan targets on the ECO's final layout
 eco-floorplan-check: $(ECO_BUILD)/6_final.odb
-	$(PYTHON_EXE) flow/check_floorplan.py --def $(ECO_BUILD)/6_final.def \
+	$(PYTHON_EXE) flow/check_floorplan.py --def $(ECO_BUILD)/6_final.def --area $(BUILD)/reports/floorplan_area.txt \
 	  --settings flow/settings.tcl --chains $(ECO_BUILD)/reports/scan_chains.txt $(addprefix --lef ,$(LEF_FILES))
 
 # Every check of the project on the ECO's layout and patched RTL; the bad
 # cases that read the start's placement run on the start
 ECO_LAYOUT_CHECKS = $(filter-out floorplan-check floorplan-check-case,$(CHECKS)) \
-                    check-reset-noise check-reset-noise-case
+                    check-reset-noise check-reset-noise-case check-clear-proof check-clear-proof-case
 
 eco-check: eco-floorplan-check eco-except-check eco-except-check-case floorplan-check-case
 	$(ECO_SUB) $(ECO_LAYOUT_CHECKS)

@@ -428,12 +428,18 @@ def main():
     for chain in chains:
         chain['flops'] = [replacement.get(name) or name for name in chain['flops']
                           if name not in removed or replacement.get(name)]
+    # Each new register goes to the shortest chain of its clock, so that the
+    # chains stay balanced, after the register of that chain nearest to it
     for name in sorted(added):
         if name in replacement.values():
             continue
         clock = added[name]['pins'].get('CLK')
+        own = [chain for chain in chains if chain['clock'] == clock]
+        if not own:
+            raise SystemExit(f'FAIL eco_edit: no chain of {clock} for {name}')
+        shortest = min(len(chain['flops']) for chain in own)
         options = [(math.dist(places[flop], position[name]), chain, index)
-                   for chain in chains if chain['clock'] == clock
+                   for chain in own if len(chain['flops']) == shortest
                    for index, flop in enumerate(chain['flops']) if flop in places]
         if not options:
             raise SystemExit(f'FAIL eco_edit: no chain of {clock} for {name}')
