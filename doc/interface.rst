@@ -376,12 +376,21 @@ table access already waiting on the handshake when a compute reset is seen
 ends with ERROR the same way. Fabric-side registers (``ID`` and
 ``FIFO_STAT``) answer normally, from the first cycle after the release. A
 host that waits for bit 16 to read 0 before it writes the FIFO or reaches
-the compute side gets no ERROR from a reset.
+the compute side gets no ERROR from a reset of the fabric side.
+
+The fabric side sees a compute reset through a synchronizer, 2 to 3
+``clk_fabric`` edges after the compute side's flag is set, or after
+``clk_fabric`` starts again where it was stopped across the compute reset.
+Until then bit 16 can read 0, and beats accepted in those edges belong to
+the FIFO that the clear then empties, as every entry written before the
+compute reset does.
 
 With both clocks running at their stated periods, bit 16 falls and the FIFO
 accepts its first beat at most 13 ``clk_fabric`` edges and 9 ``clk_core``
 edges after the later release of the last reset, 328 ns at the nominal
-periods. The compute side accepts a request and offers entries before the
+periods. Where that reset met a sequence already running, the running
+sequence ends first and a further one follows, so the bound is twice that,
+656 ns. The compute side accepts a request and offers entries before the
 fabric side, so the first observation written after bit 16 falls is read
 normally. While either clock is slow or stopped, the sequence waits for it.
 
