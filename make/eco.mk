@@ -81,6 +81,10 @@ $(ECO_BUILD)/eco_edit.tcl: $(ECO_BUILD)/eco_change.json $(ECO_START) scripts/eco
 	  --chains $(ECO_START_BUILD)/reports/scan_chains.txt \
 	  --chains-out $(ECO_BUILD)/eco_scan_chains.txt --tcl $@ --summary $(ECO_BUILD)/eco_summary.json
 
+# The chains come with the edit
+$(ECO_BUILD)/eco_scan_chains.txt: $(ECO_BUILD)/eco_edit.tcl
+	@test -f $@ || { echo "eco-edit: no chain file $@"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
@@ -108,7 +112,7 @@ $(ECO_BUILD)/$(1).odb: $(ECO_BUILD)/$(1).stamp | $(4)
 	$$(call eco_stage,$(1),$(2))
 endef
 
-$(eval $(call eco_stage_rule,eco_1_netlist,eco_netlist,$(ECO_START_BUILD)/6_final.stamp $(ECO_BUILD)/eco_edit.tcl,$(ECO_START)))
+$(eval $(call eco_stage_rule,eco_1_netlist,eco_netlist,$(ECO_START_BUILD)/6_final.stamp $(ECO_BUILD)/eco_edit.tcl $(ECO_BUILD)/eco_scan_chains.txt,$(ECO_START)))
 $(eval $(call eco_stage_rule,eco_2_place,eco_place,$(ECO_BUILD)/eco_1_netlist.stamp,$(ECO_BUILD)/eco_1_netlist.odb))
 $(eval $(call eco_stage_rule,5_1_detail_route,eco_route,$(ECO_BUILD)/eco_2_place.stamp,$(ECO_BUILD)/eco_2_place.odb))
 $(eval $(call eco_stage_rule,5_2_antenna,antenna,$(ECO_BUILD)/5_1_detail_route.stamp,$(ECO_BUILD)/5_1_detail_route.odb))
