@@ -182,10 +182,13 @@ listed in the following table.
        side then reads the low request as the end of the sequence and
        dispatches entries 0 to 36 against a read pointer of 0.
      - high
-     - No reset moves a handshake level toward idle, and the level
-       synchronizers keep their state through a reset of one domain. Only
-       both resets together return the levels to idle. A reset in any phase
-       runs the sequence again.
+     - No reset lets the request fall toward idle: ``rst_fabric_n`` raises
+       it and holds it up. The compute reset drops the acknowledge, but the
+       compute side's flag holds it until it takes a request seen after its
+       release. A reset in any phase runs the sequence again. A first form
+       in which both resets together returned both levels to idle failed
+       the proof, since one domain can see both resets while the other,
+       its clock stopped, does not (Inverell-RJA Runs, release 1.2).
      - Run ``reset_clocks`` (a reset in each phase of the sequence with the
        other clock stopped); the proof of the clear
    * - 17

@@ -325,17 +325,20 @@ edge of their own domain.
 6.2 Clear sequence
 ~~~~~~~~~~~~~~~~~~
 
-A clear is wanted from the moment either reset pin is asserted. The pin sets
-a flag in its own domain, asynchronously, which stays set until the sequence
-below has taken it, so a reset that the other clock never samples still
-empties the FIFO once that clock runs. The sequence is a four-phase
-handshake, a clear request from the fabric side and an acknowledge from the
-compute side, each crossing on a two-stage synchronizer.
+A clear is wanted from the moment either reset pin is asserted. The
+sequence is a four-phase handshake, a clear request from the fabric side and
+an acknowledge from the compute side, each crossing on a two-stage
+synchronizer. ``rst_fabric_n`` raises the request asynchronously and holds
+it up until the release. ``rst_core_n`` sets a flag on the compute side,
+asynchronously, which stays set until the compute side has taken a request,
+and which reaches the fabric side through a synchronizer and raises the
+request there. A reset that the other clock never samples therefore still
+empties the FIFO once that clock runs.
 
-1. With the handshake idle and ``rst_fabric_n`` released, the fabric side
-   raises the request if its own flag or the compute side's flag, seen
-   through a synchronizer, is set. From then on it holds its synchronizer of
-   the read pointer, reports no free space and accepts no FIFO beat.
+1. With the handshake idle, the fabric side raises the request if the
+   compute side's flag is set, or holds it up through its own reset. From
+   then on it holds its synchronizer of the read pointer, reports no free
+   space and accepts no FIFO beat.
 2. The compute side, out of reset, takes the request. From the first edge at
    which it sees the request (or its own flag) it holds its synchronizer of
    the write pointer, offers no entry to the dispatcher and holds the
@@ -349,14 +352,15 @@ compute side, each crossing on a two-stage synchronizer.
 5. The fabric side, on the falling acknowledge, releases its synchronizer
    and reports space and accepts beats from the fourth edge after that.
 
-A reset never returns the request or the acknowledge to idle, and the two
-synchronizers of these levels keep their state through a reset of one
-domain, so a side that leaves reset reads the true level of the other side
-and never takes a reset value for the next phase. Only both resets together,
-each seen by the other domain, return both levels to idle. A reset in any
-phase sets its flag again, and a further sequence runs once the current one
-has ended. A slow or stopped clock lengthens the sequence and never ends it
-early.
+No reset lets the request fall toward idle: the fabric reset holds it up,
+and only the fabric side's own step 3 drops it. The compute reset drops the
+acknowledge and clears the compute side's synchronizer of the request, but
+its flag keeps the compute side holding until it takes a request that it
+sees after its release, so a low acknowledge never ends a sequence early.
+Where a level is read late, across a stopped clock or a reset, the step
+that it starts finds the pointers already cleared and the FIFO empty, and
+repeats that clear. A reset in any phase therefore runs the sequence again,
+and a slow or stopped clock lengthens the sequence and never ends it early.
 
 6.3 Access during and after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,9 +404,7 @@ normally. While either clock is slow or stopped, the sequence waits for it.
 Each reset must stay asserted for at least 5 cycles of ``clk_fabric``
 (100 ns). ``rst_core_n`` must in addition span at least 4 rising edges of
 ``clk_core``, because the bank ports take the compute reset at a clock edge
-of their own. Neither reset needs the other domain's clock to run. Both
-resets return the handshake to idle only when each is seen by the other
-domain, which the same lengths give with both clocks running.
+of their own. Neither reset needs the other domain's clock to run.
 
 7 Requests that meet
 --------------------

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/inverell_rja.sv b/rtl/inverell_rja.sv
---- a/rtl/inverell_rja.sv	2026-12-25 06:28:36.382668413 +0000
-+++ b/rtl/inverell_rja.sv	2026-12-25 06:29:21.878296259 +0000
+--- a/rtl/inverell_rja.sv
++++ b/rtl/inverell_rja.sv
 @@ -53,9 +53,12 @@
    logic core_hold_n;
    /* verilator lint_on SYNCASYNCNET */
@@ -64,8 +64,8 @@ diff -ruN a/rtl/inverell_rja.sv b/rtl/inverell_rja.sv
      .rptr_gray  (rptr_gray),
      .pop        (fifo_pop),
 diff -ruN a/rtl/rja_ahb_slave.sv b/rtl/rja_ahb_slave.sv
---- a/rtl/rja_ahb_slave.sv	2026-12-25 06:28:36.382801943 +0000
-+++ b/rtl/rja_ahb_slave.sv	2026-12-25 06:29:21.877877063 +0000
+--- a/rtl/rja_ahb_slave.sv
++++ b/rtl/rja_ahb_slave.sv
 @@ -8,7 +8,7 @@
  (
    input  logic        clk,
@@ -94,8 +94,8 @@ diff -ruN a/rtl/rja_ahb_slave.sv b/rtl/rja_ahb_slave.sv
        read_value = RJA_ID;
      end
 diff -ruN a/rtl/rja_fifo_read.sv b/rtl/rja_fifo_read.sv
---- a/rtl/rja_fifo_read.sv	2026-12-25 06:28:36.383217593 +0000
-+++ b/rtl/rja_fifo_read.sv	2026-12-25 06:29:10.126752272 +0000
+--- a/rtl/rja_fifo_read.sv
++++ b/rtl/rja_fifo_read.sv
 @@ -9,6 +9,8 @@
    input  logic                     clk,
    input  logic                     hold_n,
@@ -133,8 +133,8 @@ diff -ruN a/rtl/rja_fifo_read.sv b/rtl/rja_fifo_read.sv
        rptr_gray <= rptr ^ (rptr >> 1);
      end
 diff -ruN a/rtl/rja_fifo_write.sv b/rtl/rja_fifo_write.sv
---- a/rtl/rja_fifo_write.sv	2026-12-25 06:28:36.383252278 +0000
-+++ b/rtl/rja_fifo_write.sv	2026-12-25 06:29:10.126460124 +0000
+--- a/rtl/rja_fifo_write.sv
++++ b/rtl/rja_fifo_write.sv
 @@ -8,9 +8,10 @@
  (
    input  logic                     clk,
@@ -219,8 +219,8 @@ diff -ruN a/rtl/rja_fifo_write.sv b/rtl/rja_fifo_write.sv
        lo_addr <= wptr[7:0];
      end
 diff -ruN a/rtl/rja_reset_control.sv b/rtl/rja_reset_control.sv
---- a/rtl/rja_reset_control.sv	2026-12-25 06:28:36.383743399 +0000
-+++ b/rtl/rja_reset_control.sv	2026-12-25 06:28:52.615645613 +0000
+--- a/rtl/rja_reset_control.sv
++++ b/rtl/rja_reset_control.sv
 @@ -1,6 +1,6 @@
  // ============================================================================
  // rja_reset_control.sv
@@ -229,7 +229,7 @@ diff -ruN a/rtl/rja_reset_control.sv b/rtl/rja_reset_control.sv
  // ============================================================================
  
  module rja_reset_control (
-@@ -15,26 +15,43 @@
+@@ -15,26 +15,41 @@
    output logic core_edge_rst_n,
    output logic core_hold_n,
    output logic core_both_rst_n,
@@ -269,8 +269,6 @@ diff -ruN a/rtl/rja_reset_control.sv b/rtl/rja_reset_control.sv
 +  logic [1:0] core_settle;
 +  logic       clear_ack;
 +  logic       request_sync;
-+  logic       fabric_want_n;
-+  logic       fabric_live;
 +  logic       fabric_open;
 +  logic       fabric_busy;
 +  logic [2:0] fabric_settle;
@@ -284,7 +282,7 @@ diff -ruN a/rtl/rja_reset_control.sv b/rtl/rja_reset_control.sv
    // ==========================================================================
  
    rja_reset_sync #(.ASYNC_ASSERT(1'b1)) u_core_rst (
-@@ -58,46 +75,160 @@
+@@ -58,46 +73,151 @@
      .rst_out_n (core_fabric_n)
    );
  
@@ -340,11 +338,12 @@ diff -ruN a/rtl/rja_reset_control.sv b/rtl/rja_reset_control.sv
 +    end
 +  end
 +
-+  // Only both resets together clear the level and its synchronizer, so a
-+  // released side never reads a reset value as a new level.
++  // The compute reset clears the synchronizer and the acknowledge, which
++  // only makes the compute side wait: its flag holds it until it takes a
++  // request that it sees after the release.
 +  rja_sync2 u_request_sync (
 +    .clk   (clk_core),
-+    .rst_n (core_both_rst_n),
++    .rst_n (core_rst_n),
 +    .d     (clear_request),
 +    .q     (request_sync)
    );
@@ -361,8 +360,8 @@ diff -ruN a/rtl/rja_reset_control.sv b/rtl/rja_reset_control.sv
 +  assign core_busy  = ~core_want_n | request_sync | clear_ack;
 +  assign core_clear = core_live & request_sync & ~clear_ack & ~core_open;
 +
-+  always_ff @(posedge clk_core or negedge core_both_rst_n) begin
-+    if (!core_both_rst_n) begin
++  always_ff @(posedge clk_core or negedge core_rst_n) begin
++    if (!core_rst_n) begin
 +      clear_ack <= 1'b0;
 +    end else if (core_clear) begin
 +      clear_ack <= 1'b1;
@@ -398,18 +397,6 @@ diff -ruN a/rtl/rja_reset_control.sv b/rtl/rja_reset_control.sv
 +  // Fabric side of the clear handshake
 +  // ==========================================================================
 +
-+  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
-+    if (!rst_fabric_n) begin
-+      fabric_want_n <= 1'b0;
-+      fabric_live   <= 1'b0;
-+    end else begin
-+      fabric_live <= 1'b1;
-+      if (fabric_live && !clear_request && !ack_sync) begin
-+        fabric_want_n <= 1'b1;
-+      end
-+    end
-+  end
-+
 +  // Reset to zero, which asks for a clear, so a fabric reset alone also
 +  // takes the compute side's flag as set
 +  rja_sync2 u_want_sync (
@@ -421,22 +408,24 @@ diff -ruN a/rtl/rja_reset_control.sv b/rtl/rja_reset_control.sv
 +
 +  rja_sync2 u_ack_sync (
 +    .clk   (clk_fabric),
-+    .rst_n (fabric_both_rst_n),
++    .rst_n (rst_fabric_n),
 +    .d     (clear_ack),
 +    .q     (ack_sync)
 +  );
 +
-+  assign fabric_busy  = ~fabric_want_n | ~want_sync_n | clear_request | ack_sync;
++  assign fabric_busy  = ~want_sync_n | clear_request | ack_sync;
 +  assign fabric_clear = clear_request & ack_sync & ~fabric_open;
 +
-+  // A request is raised only with the handshake idle, and falls once the
-+  // write pointer has been cleared under the compute side's hold.
-+  always_ff @(posedge clk_fabric or negedge fabric_both_rst_n) begin
-+    if (!fabric_both_rst_n) begin
-+      clear_request <= 1'b0;
++  // The fabric reset raises the request and holds it up, so that it never
++  // falls toward idle ahead of the compute side's acknowledge. Otherwise a
++  // request is raised with the handshake idle, and falls once the write
++  // pointer has been cleared under the compute side's hold.
++  always_ff @(posedge clk_fabric or negedge rst_fabric_n) begin
++    if (!rst_fabric_n) begin
++      clear_request <= 1'b1;
 +    end else if (fabric_clear) begin
 +      clear_request <= 1'b0;
-+    end else if (fabric_live && (!fabric_want_n || !want_sync_n) && !ack_sync) begin
++    end else if (!want_sync_n && !ack_sync) begin
 +      clear_request <= 1'b1;
 +    end
 +  end

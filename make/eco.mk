@@ -126,7 +126,9 @@ eco-final:   $(ECO_BUILD)/6_final.odb
 
 .PHONY: eco-netlist eco-place eco-route eco-final
 
+# The recipe makes make read the netlist's date again after the sub-make
 $(ECO_NETLIST): eco-synth
+	@test -f $@ || { echo "eco-synth: no netlist $@"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Views, hand-off and checks of the ECO's layout
