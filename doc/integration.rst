@@ -147,6 +147,77 @@ of the LEF's resistance in their SPEF, since that extraction set them in
 the wrong unit; the views of release 1.1 are the first with the LEF's
 values.
 
+1.2 View changes from release 1.1 to release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.2 come from the ECO's layout (run 34), whose new
+cells hold the clear sequence, the AHB slave's decode and the FIFO's space
+decision and free count. A chip timed with the 1.1 views must be timed again
+with the 1.2 views. The largest change of each figure, new less old, is
+listed in the following tables, which ``scripts/view_changes.py`` printed
+(at an input and clock slew of 0.0966 ns and an output load of 15 fF).
+"Moved" counts the figures that changed by more than 10 ps. The first table
+covers every pin; the second leaves out the AHB pins.
+
+======  ========================  ========  ========  ====================================  ========  ========  =========
+Corner  Figure                    Figures   Moved     Largest change at                     1.1 ns    1.2 ns    Change
+======  ========================  ========  ========  ====================================  ========  ========  =========
+slow    input setup               68        59        ``ahb_haddr[13]`` (clk_fabric)        4.167     7.847     +3680 ps
+slow    input hold                66        56        ``ahb_hwdata[13]`` (clk_fabric)       0.259     -1.130    -1388 ps
+slow    clock-to-output, late     236       67        ``ahb_hrdata[8]`` (clk_fabric)        1.755     1.952     +197 ps
+slow    clock-to-output, early    236       63        ``ahb_hrdata[8]`` (clk_fabric)        1.723     1.896     +173 ps
+slow    clock insertion, late     2         1         ``clk_fabric``                        1.145     1.182     +38 ps
+slow    clock insertion, early    2         0         ``clk_fabric``                        1.101     1.106     +5 ps
+typ     input setup               68        57        ``ahb_haddr[13]`` (clk_fabric)        2.496     4.629     +2133 ps
+typ     input hold                66        53        ``ahb_hwdata[13]`` (clk_fabric)       0.215     -0.570    -785 ps
+typ     clock-to-output, late     236       51        ``ahb_hrdata[8]`` (clk_fabric)        1.128     1.239     +111 ps
+typ     clock-to-output, early    236       45        ``ahb_hrdata[8]`` (clk_fabric)        1.110     1.205     +95 ps
+typ     clock insertion, late     2         1         ``clk_fabric``                        0.755     0.770     +15 ps
+typ     clock insertion, early    2         0         ``clk_fabric``                        0.727     0.732     +5 ps
+fast    input setup               68        56        ``ahb_haddr[13]`` (clk_fabric)        1.540     2.857     +1318 ps
+fast    input hold                66        51        ``ahb_hwdata[13]`` (clk_fabric)       0.176     -0.280    -456 ps
+fast    clock-to-output, late     236       35        ``ahb_hrdata[8]`` (clk_fabric)        0.767     0.830     +64 ps
+fast    clock-to-output, early    236       35        ``ahb_hrdata[8]`` (clk_fabric)        0.754     0.810     +56 ps
+fast    clock insertion, late     2         0         ``clk_fabric``                        0.522     0.530     +8 ps
+fast    clock insertion, early    2         0         ``clk_fabric``                        0.501     0.504     +4 ps
+======  ========================  ========  ========  ====================================  ========  ========  =========
+
+======  ========================  ========  ========  ====================================  ========  ========  =========
+Corner  Figure                    Figures   Moved     Largest change at                     1.1 ns    1.2 ns    Change
+======  ========================  ========  ========  ====================================  ========  ========  =========
+slow    input setup               15        6         ``rst_fabric_n`` (clk_fabric)         0.653     1.811     +1158 ps
+slow    input hold                13        4         ``rst_fabric_n`` (clk_core)           0.736     0.649     -87 ps
+slow    clock-to-output, late     202       33        ``scan_out[6]`` (clk_core)            5.443     5.524     +80 ps
+slow    clock-to-output, early    202       30        ``scan_out[6]`` (clk_core)            5.295     5.362     +68 ps
+slow    clock insertion, late     2         1         ``clk_fabric``                        1.145     1.182     +38 ps
+slow    clock insertion, early    2         0         ``clk_fabric``                        1.101     1.106     +5 ps
+typ     input setup               15        4         ``rst_fabric_n`` (clk_fabric)         0.430     1.143     +713 ps
+typ     input hold                13        3         ``rst_fabric_n`` (clk_core)           0.443     0.390     -53 ps
+typ     clock-to-output, late     202       18        ``scan_out[6]`` (clk_core)            3.312     3.358     +47 ps
+typ     clock-to-output, early    202       12        ``scan_out[6]`` (clk_core)            3.202     3.239     +38 ps
+typ     clock insertion, late     2         1         ``clk_fabric``                        0.755     0.770     +15 ps
+typ     clock insertion, early    2         0         ``clk_fabric``                        0.727     0.732     +5 ps
+fast    input setup               15        3         ``rst_fabric_n`` (clk_fabric)         0.306     0.747     +441 ps
+fast    input hold                13        1         ``rst_fabric_n`` (clk_core)           0.287     0.250     -37 ps
+fast    clock-to-output, late     202       4         ``scan_out[6]`` (clk_core)            2.098     2.126     +27 ps
+fast    clock-to-output, early    202       4         ``scan_out[6]`` (clk_core)            2.054     2.077     +23 ps
+fast    clock insertion, late     2         0         ``clk_fabric``                        0.522     0.530     +8 ps
+fast    clock insertion, early    2         0         ``clk_fabric``                        0.501     0.504     +4 ps
+======  ========================  ========  ========  ====================================  ========  ========  =========
+
+The AHB address and control inputs ask up to 3.7 ns more setup at the slow
+corner, since their new cones come from synthesis sized for its own wire
+estimate, and the data inputs about 1 ns more (Inverell-RJA Runs, AHB input
+buffers, section 5); every input still meets its 10 ns budget. The AHB
+inputs ask up to 1.4 ns less hold. ``rst_fabric_n`` asks 1.16 ns more setup
+against ``clk_fabric`` at the slow corner, since it now also raises the
+clear request and reaches new reset pins. The read data outputs are up to
+0.2 ns later, and the insertion of ``clk_fabric`` up to 38 ps later. The
+insertion of ``clk_core`` moved by less than 10 ps, and the result link's
+clock-to-output by up to 48 ps at the slow corner (``res_data[113]``, where
+rerouted neighbours changed its wires), so chip-level timing against the AHB
+ports and the result link must be done again with the 1.2 views.
+
 2 Outline and pins
 ------------------
 
@@ -316,9 +387,12 @@ early, so either clock can run slow or stand still while the other domain is
 in reset, as it does while a PLL locks. No rule on the ratio of the clocks
 remains. With both clocks running at their stated periods, ``FIFO_STAT`` bit
 16 falls and the FIFO accepts beats at most 13 ``clk_fabric`` and 9
-``clk_core`` edges (328 ns) after the later release. A host that polls bit 16
-after a reset before it writes the FIFO or reaches the compute side gets no
-ERROR. Accesses to ``ID`` and ``FIFO_STAT`` are answered in the first cycle
+``clk_core`` edges (328 ns) after the later release, or twice that where the
+reset met a clear already running. A host that polls bit 16 after a fabric
+reset before it writes the FIFO or reaches the compute side gets no ERROR;
+after a compute reset, bit 16 rises 2 to 3 ``clk_fabric`` edges after the
+fabric side can see it, and beats taken before then are emptied with the
+FIFO. Accesses to ``ID`` and ``FIFO_STAT`` are answered in the first cycle
 after the release. ``rst_core_n`` must span 4 rising edges of ``clk_core`` in
 addition to the 5 ``clk_fabric`` cycles, so that the bank ports take it.
 
