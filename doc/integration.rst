@@ -13,8 +13,10 @@ figure below comes from the run named in section 9.
 1 Views
 -------
 
-``make handoff`` builds every view from a clean checkout of this repository
-into ``build/flow/handoff`` (``make signoff`` builds it too). None of them is
+``make signoff`` builds every view of release 1.2 from a clean checkout of
+this repository into ``build/eco/flow/handoff`` (``make eco-handoff`` alone
+builds them; ``make handoff`` builds release 1.1's into
+``build/flow/handoff``). None of them is
 kept in the repository. ``MANIFEST.csv`` in that folder lists each file with
 its size, SHA-256 and the commit that it was built from. The views are
 listed in the following table.
@@ -67,19 +69,19 @@ constraints in their setup and hold tables but not in their delay arcs,
 which the chip derates as it does any cell. The block's figure of a port is
 its worst over every path group, so that a port whose paths end at reset
 pins and at data pins is held to the worse of both. ``rst_core_n`` has no
-clocked budget and is not compared. The largest differences of run 22,
+clocked budget and is not compared. The largest differences of run 34,
 view less block, are listed in the following table; every figure is within
 its tolerance. ``rst_fabric_n`` agrees within 0.1 ps at every corner (setup
-0.653 ns and hold 0.133 ns against ``clk_fabric`` at the slow corner). The
+1.811 ns and hold 0.167 ns against ``clk_fabric`` at the slow corner). The
 largest clock-to-output difference, 8.3 ps (``res_data[107]``, slow), is
 small because every output has a buffer of its own beside its pin.
 
 ======  ===============  ===============  ===================  ===================
 Corner  Setup            Hold             Clock-to-out, late   Clock-to-out, early
 ======  ===============  ===============  ===================  ===================
-slow    +1.8 ps          +0.3 ps          -8.2 ps              -8.3 ps
-typ     +3.0 ps          +0.4 ps          -4.6 ps              -4.8 ps
-fast    +3.9 ps          +0.3 ps          -2.3 ps              -3.1 ps
+slow    -0.3 ps          -0.1 ps          -8.2 ps              -8.3 ps
+typ     -0.4 ps          -0.0 ps          -4.6 ps              -4.8 ps
+fast    -0.4 ps          +0.1 ps          -2.3 ps              -3.0 ps
 ======  ===============  ===============  ===================  ===================
 
 1.1 Erratum: the views of release 1.0
@@ -137,8 +139,9 @@ The AHB inputs (``clk_fabric``) ask up to 1.3 ns more setup at the slow
 corner than in release 1.0 and up to 0.8 ns less hold. In run 22,
 ``ahb_hwdata[16]`` reaches its register (``u_ahb_slave.req_wdata[16]``) in
 2.4 ns, 1.8 ns of it in its pin's buffer and one repair buffer, both
-``sg13g2_buf_1``; why the repair chose them, and the other inputs' changes,
-were not traced. The 1.1 figures lie well inside the 10 ns budgets. The
+``sg13g2_buf_1``: the placement's port buffering takes the smallest buffer,
+and the setup repair, with 6.5 ns to spare, had no cause to grow them
+(Inverell-RJA Runs, AHB input buffers). The 1.1 figures lie well inside the 10 ns budgets. The
 result link outputs and the insertion of ``clk_core`` are faster and that of
 ``clk_fabric`` is up to 56 ps later, so chip-level hold against ``res_*``
 and the AHB ports must be timed again with the 1.1 views. Views built
@@ -267,14 +270,14 @@ wide at a pitch of 50.4 um across the whole height, which the chip grid must
 join from TopMetal2. The chip grid must cross every strap of each net with
 at least two TopMetal2 straps, at a quarter and at three quarters of the
 block height (near y = 245 um and y = 734 um), with vias at every crossing.
-Run 22 measured the block's static drop with exactly these
+Run 34 measured the block's static drop with exactly these
 crossings as ideal feed points (150 on ``VDD`` and 152 on ``VSS``). The
 figures are listed in the following table.
 
 ==================================  =============  ===========
 Item                                Value          Run
 ==================================  =============  ===========
-Power, typical corner, workload     87.3 mW        sign-off
+Power, typical corner, workload     87.4 mW        sign-off
 of which clock network              24.4 mW        sign-off
 Static drop, ``VDD``                0.066%         sign-off
 Static drop, ``VSS``                0.052%         sign-off
@@ -295,16 +298,16 @@ routed layout with the parasitics of each corner and nominal delays, are
 listed in the following table (``make check-clocks``). The targets of the
 specification's section 8.1 are met. Sign-off gives a mean insertion of
 2.077 ns and a spread of 0.205 ns at the slow corner, and a skew of
-0.066 ns among the port registers, in agreement with the table. The timing views include the insertion
+0.065 ns among the port registers, in agreement with the table. The timing views include the insertion
 delay.
 
 ==============  ======  ===================  ===================  =============
 Clock           Corner  Insertion, mean      Insertion, range     Skew
 ==============  ======  ===================  ===================  =============
-``clk_core``    slow    2.082 ns             1.970 to 2.179 ns    0.209 ns
+``clk_core``    slow    2.082 ns             1.970 to 2.178 ns    0.207 ns
 ``clk_core``    fast    0.890 ns             0.838 to 0.934 ns    0.096 ns
-``clk_fabric``  slow    1.130 ns             1.113 to 1.149 ns    0.036 ns
-``clk_fabric``  fast    0.492 ns             0.485 to 0.500 ns    0.015 ns
+``clk_fabric``  slow    1.145 ns             1.118 to 1.186 ns    0.069 ns
+``clk_fabric``  fast    0.498 ns             0.488 to 0.510 ns    0.022 ns
 ==============  ======  ===================  ===================  =============
 
 The block's port budgets are counted from the mean arrival of its own clock
@@ -321,11 +324,12 @@ Result link           ``clk_core``     3.0 ns
 ====================  ===============  =============================
 
 The constraints assume a driver of the strength of ``sg13g2_buf_4`` on every
-input and 15 fF on every output. The worst slack of run 22 over
+input and 15 fF on every output. The worst slack of run 34 over
 all path groups is listed in the following table. The worst setup slack in
-func at the slow corner is that of ``clk_core``, +0.349 ns; the recovery
-checks read +4.548 ns and the removal checks +0.697 ns (+0.248 ns at the
-fast corner). The SRAM data, address and enable pins get hold margin of
+func at the slow corner is that of ``clk_core``, +0.349 ns, and that of
+``clk_fabric`` +0.542 ns, on the AHB address phase into the FIFO's free
+count (+3.598 ns in release 1.1); the recovery checks read +4.496 ns and
+the removal checks +0.745 ns (+0.260 ns at the fast corner). The SRAM data, address and enable pins get hold margin of
 their own in the repair, and sign-off's worst hold path at the fast corner,
 +0.117 ns, ends at no SRAM pin.
 
@@ -333,11 +337,11 @@ their own in the repair, and sign-off's worst hold path at the fast corner,
 Mode   Corner  Setup         Hold
 =====  ======  ============  ============
 func   slow    +0.349 ns     +0.363 ns
-func   typ     +2.073 ns     +0.208 ns
-func   fast    +2.825 ns     +0.117 ns
-shift  slow    +5.828 ns     +0.363 ns
-shift  typ     +6.507 ns     +0.208 ns
-shift  fast    +6.877 ns     +0.117 ns
+func   typ     +2.067 ns     +0.208 ns
+func   fast    +2.822 ns     +0.117 ns
+shift  slow    +5.730 ns     +0.363 ns
+shift  typ     +6.459 ns     +0.208 ns
+shift  fast    +6.866 ns     +0.117 ns
 =====  ======  ============  ============
 
 5 Resets and start-up
@@ -362,7 +366,10 @@ stage of least delay per micron of 1,400 um (0.238 ns per mm, far-end slew
 its 97 loads in the fabric logic (89 reset pins) through six repeaters, its
 pin's buffer, the chain and a tree of three levels; ``rst_core_n`` crosses
 1.8 mm to its synchronizers through six, of which two are repair buffers on
-the wire from its pin's buffer to the chain. The views include their delay.
+the wire from its pin's buffer to the chain. In release 1.2 the new cones of
+the clear sequence take tree nets with room and bring buffers of their own,
+so the deepest pins of ``rst_fabric_n`` and ``rst_core_n`` sit behind 9 and
+8 repeaters. The views include their delay.
 In run 22 the recovery and removal slack at the fabric reset pins, with the
 reset released at its budget of 10 ns and each corner's parasitics, are
 listed in the following table against run 21, whose fabric reset ran
@@ -376,10 +383,13 @@ typ     +6.025 ns           +8.275 ns           +2.198 ns           +0.738 ns
 fast    +7.232 ns           +8.621 ns           +1.401 ns           +0.504 ns
 ======  ==================  ==================  ==================  ==================
 
-The views of run 22 give ``rst_fabric_n`` a setup of 0.653 ns and a hold of
+The views of run 22 gave ``rst_fabric_n`` a setup of 0.653 ns and a hold of
 0.133 ns against ``clk_fabric`` at the slow corner (0.306 and 0.033 ns at
-the fast corner), equal to the block's within 0.1 ps; run 21's gave 4.382
-and -2.300 ns.
+the fast corner); run 21's gave 4.382 and -2.300 ns. Those of release 1.2
+(run 34) give 1.811 and 0.167 ns at the slow corner (0.747 and 0.025 ns at
+the fast corner), equal to the block's within 0.1 ps, since the pin now
+also raises the clear request and reaches the new reset pins of the clear
+sequence.
 
 A reset of one domain empties the FIFO through the clear sequence of the
 interface document (section 6.2), which waits for both clocks and never ends
@@ -456,21 +466,25 @@ The following limits of the layout concern the chip.
 
 - The block meets the kit's density rules only with the chip's fill
   (section 7).
-- The FIFO pointer clear of a fabric reset relies on both clocks running at
-  their stated periods during the reset, with about 10 ns of margin
-  (section 5).
+- After a compute reset that ``clk_fabric`` slept through, the fabric side
+  sees the reset 2 to 3 of its edges after the clock starts, and beats taken
+  before then are emptied with the FIFO (section 5).
 - Sign-off's DRC ran without the kit's extra rules, which take over two
-  hours at this size. A separate run with them on the release layout found
-  no marker in any rule group (Inverell-RJA Runs, release 1.1); density was
-  not checked there (section 7).
+  hours at this size. A separate run with them on release 1.1's layout found
+  no marker in any rule group (Inverell-RJA Runs, release 1.1); they were
+  not run on release 1.2's, and density was not checked there (section 7).
+- The AHB inputs ask up to 3.7 ns more setup than in release 1.1
+  (section 1.2), within their 10 ns budgets.
 - The port budgets of the hand-off SDC name clock pins inside the block,
   which a chip-level SDC must keep or replace by its own latency figures.
-- The views of release 1.0 are superseded (section 1.1).
+- The views of releases 1.0 and 1.1 are superseded (sections 1.1 and 1.2).
 
 9 Run
 -----
 
-The figures of this document come from the layout of release 1.1, built
-from the flow of commit 3093a39, its whole sign-off and ``make check`` on it
-(Inverell-RJA Runs, run 22, and the record of release 1.1). The densities of section
-7 come from run 8.
+The figures of this document come from the layout of release 1.2, the ECO
+of run 34 on release 1.1's layout (run 22, built from the flow of commit
+3093a39), its whole sign-off and ``make eco-check`` on it (Inverell-RJA
+Runs, run 34, and the record of release 1.2), where a section names release
+1.1's or an earlier run it is that run's. The densities of section 7 come
+from run 8.

@@ -7,7 +7,10 @@ the worst at the fast corner, both on ``clk_core`` in functional mode. The
 flow's own figures come from its final report with the extraction rules at
 nominal RC; up to run 16 its vias had a tenth of the technology LEF's
 resistance (``reset_trees.rst``). Sign-off figures are marked as such. Area is the cell and macro
-area of the final database.
+area of the final database. Runs 26 to 34 are the ECO of release 1.2, which
+changes only the fabric logic and the reset control, so their figures on
+``clk_core`` are release 1.1's; ``release_1_2.rst`` gives those of
+``clk_fabric``.
 
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
 Run    Record                      M   Stage         Setup ns   TNS ns     Hold ns   Overflow  DRC  Area um2
@@ -70,4 +73,25 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        (run 21's layout, stopped)
 25     ``release_1_1.rst``         4   DRC, extra    n/a        n/a        n/a       n/a       0    2,145,678
        (release 1.1 layout)
+26     ``release_1_2.rst``         4   GDS, flow     +0.460     0          +0.124    n/a       n/a  2,147,352
+       (first ECO, cones by        4   sign-off      failed     n/a        n/a       n/a       n/a  2,147,352
+       random values)
+27     ``release_1_2.rst``         4   GDS, flow     +0.460     0          +0.124    n/a       n/a  2,147,882
+       (confined repair)           4   sign-off      +0.349     0          +0.117    n/a       n/a  2,147,882
+28     ``release_1_2.rst``         4   route         stopped    n/a        n/a       n/a       n/a  n/a
+       (rst_fabric_n 13 deep)
+29     ``release_1_2.rst``         4   route         stopped    n/a        n/a       n/a       n/a  n/a
+       (rst_core_n 14 deep)
+30     ``release_1_2.rst``         4   sign-off      +0.349     0          +0.117    n/a       n/a  2,147,882
+       (equivalence failed)
+31     ``release_1_2.rst``         4   GDS, flow     +0.460     0          +0.124    n/a       n/a  n/a
+       (setup repair at 3.0 ns,
+       dropped)
+32     ``release_1_2.rst``         4   floorplan     +0.460     0          +0.124    n/a       n/a  n/a
+       (chain 4 longer)            4   check         failed
+33     ``release_1_2.rst``         4   sign-off      +0.349     0          +0.117    n/a       0    2,147,709
+       (first form of the clear,
+       superseded)
+34     ``release_1_2.rst``         4   GDS, flow     +0.460     0          +0.124    n/a       n/a  2,147,559
+       (release 1.2)               4   sign-off      +0.349     0          +0.117    n/a       0    2,147,559
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
