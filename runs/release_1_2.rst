@@ -121,6 +121,7 @@ first form, free resets        abc pdr          counterexample, steps 68 to 87 (
 release form, free resets      abc pdr          undecided after 1,800 s (3 runs)
 release form, minimum resets   abc pdr          undecided after 3,600 s
 release form, 36 steps         smtbmc z3        passes, vacuously
+release form, 67 steps         abc bmc3         no violation (45 min, run once)
 release form, clear order      abc pdr          2 proved, 3 counterexamples
 release 1.1's clear            smtbmc z3        counterexample at step 26 (P1)
 =============================  ===============  ==================================
@@ -128,9 +129,11 @@ release 1.1's clear            smtbmc z3        counterexample at step 26 (P1)
 No unbounded proof of the release form finished, which counts as a
 failure: it stands in ``signoff/pending`` as undecided. The bounded task
 that ``make eco-check`` runs passes but proves nothing, since no entry
-reaches the dispatcher before step 44 of any trace; a bound long enough to
-hold one (about 66 steps, where a cover search first offers an entry after
-each kind of reset) did not finish in the time given. The clear order task
+reaches the dispatcher before step 44 of any trace. A cover search offers an
+entry after each kind of reset at steps 52 to 66, and one run of abc bmc3,
+outside make, found no violation of P1 or P2 through step 67 (at most 34
+rising edges of each clock) in 45 minutes; that bound holds such cases, but
+is bounded only and too slow for ``make eco-check``. The clear order task
 finds three orders that the interface document's steps do not describe: the
 fabric side clearing its write pointer while the compute side has released
 its hold, the compute side clearing its read pointer copy while the fabric
@@ -334,7 +337,14 @@ notes, section 1.2: at the slow corner the AHB inputs' setup rose by up to
   as for every release of this size.
 - The AHB inputs' setup and the fabric clock's slack are weaker than in
   release 1.1 (sections 6 and 7), though every budget is met.
-- The router's estimate of coupling noise was not read back after the ECO;
-  the project's estimate (``make check-reset-noise``) was.
+- The router's own estimate, which reads no coupling from routed wires
+  (``reset_noise.rst``), still warns during the ECO's repair that 10 nets
+  ahead of reset pins could flip, naming ``reset_tree4_invert_net`` at 0.98
+  of the supply; the project's estimate from the extraction finds that net
+  at 0.003 and every net below half the supply. No check of sign-off judges
+  noise.
 - CI was run on a clean clone of the release commit with an empty home
-  folder ({CI}).
+  folder (``.ci/run``: the function checks of the frozen and the patched
+  design, the flow to placement, its proof and the early sign-off). It
+  passed in 1,516 s, while the clean clone's ``make signoff`` ran beside it
+  on the same machine; alone it was not timed.

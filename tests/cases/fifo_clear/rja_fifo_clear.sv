@@ -418,6 +418,9 @@ module rja_fifo_clear
   // Properties
   // ==========================================================================
 
+`ifndef PROTOCOL
+`ifndef REACH
+
   // From the end of the power-up reset on
   always_comb begin
     if (powered) begin
@@ -434,12 +437,59 @@ module rja_fifo_clear
     end
   end
 
+`endif
+`endif
+
+`ifdef PROTOCOL
+
+  // Order of the two sides' clears and holds
+  logic                     core_clear_prior;
+  logic                     clear_owed;
+  logic                     clear_owed_prior = 1'b0;
+  logic [FIFO_PTR_BITS-1:0] wptr_gray_prior;
+  logic [FIFO_PTR_BITS-1:0] rptr_gray_prior;
+
+  always_comb begin
+    clear_owed = clear_owed_prior;
+    if (core_edge && core_clear_prior) begin
+      clear_owed = 1'b1;
+    end
+    if (write_clear) begin
+      clear_owed = 1'b0;
+    end
+  end
+
+  always_ff @(posedge step) begin
+    core_clear_prior <= core_clear;
+    clear_owed_prior <= clear_owed;
+    wptr_gray_prior  <= wptr_gray;
+    rptr_gray_prior  <= rptr_gray;
+  end
+
+  always_comb begin
+    if (powered) begin
+      protocol_fabric_clear_held : assert (!(fabric_clear && core_hold_n));
+      protocol_core_clear_held : assert (!(core_clear && fabric_hold_n));
+      protocol_open_answered : assert (!(core_hold_n && clear_owed));
+      protocol_fabric_reset_held : assert (!(!fabric_both_rst_n && core_hold_n
+                                            && (wptr_gray_prior != '0 || u_fifo_write.wptr != '0)));
+      protocol_core_reset_held : assert (!(!core_both_rst_n && fabric_hold_n && rptr_gray_prior != '0));
+    end
+  end
+
+`endif
+
   // ==========================================================================
   // Reachable cases
   // ==========================================================================
 
-  logic core_reset_seen   = 1'b0;
-  logic fabric_reset_seen = 1'b0;
+`ifdef REACH
+
+  // Each case is reached where its assertion fails, since abc pdr finds
+  // these deep traces far sooner than a cover search.
+  logic core_reset_seen      = 1'b0;
+  logic fabric_reset_seen    = 1'b0;
+  logic fabric_reset_cleared = 1'b0;
   logic offered;
 
   always_ff @(posedge step) begin
@@ -449,15 +499,20 @@ module rja_fifo_clear
     if (powered && !rst_fabric_n && rst_core_n) begin
       fabric_reset_seen <= 1'b1;
     end
+    if (fabric_reset_seen && write_clear) begin
+      fabric_reset_cleared <= 1'b1;
+    end
   end
 
-  assign offered = ready && read_addr == watched && hi_fresh && lo_fresh;
+  assign offered = ready && core_rst_n && read_addr == watched && hi_fresh && lo_fresh;
 
   always_comb begin
-    cover_offered : cover (offered);
-    cover_after_core_reset : cover (offered && core_reset_seen);
-    cover_after_fabric_reset : cover (offered && fabric_reset_seen);
-    cover_space_reported : cover (reported && occupancy != '0 && free_bursts != 7'(FIFO_DEPTH / 4));
+    reach_offered : assert (!offered);
+    reach_after_core_reset : assert (!(offered && core_reset_seen));
+    reach_after_fabric_reset : assert (!(offered && fabric_reset_cleared));
+    reach_space_reported : assert (!(reported && occupancy != '0 && free_bursts != 7'(FIFO_DEPTH / 4)));
   end
+
+`endif
 
 endmodule
