@@ -322,7 +322,28 @@ notes, section 1.2: at the slow corner the AHB inputs' setup rose by up to
 8 Release verdicts
 ------------------
 
-{VERDICTS}
+A first clean clone, of commit 8d48097, with ``build/`` empty and the
+locked reference copy beside it, rebuilt release 1.1's final database and
+the ECO from nothing in 72 minutes and gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 685, recorded as 687 (within 0.02)
+    SIGNOFF FAIL inverell_rja-eco (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+
+The record of that commit came from run 33, the ECO's first layout, whose
+685 and 687 excepted endpoints differ by more than the record check allows
+for a count; the commit message of 8d48097 said that run 33's main figures
+would hold, which was not true of this one. ``make signoff`` stopped there,
+so ``make eco-check`` was run in the same clone after it: it ran to its end
+in 963 s with every own check passing on the ECO's layout and patched RTL
+(the scan shift of every chain, the four-state reset simulation, latency,
+stages, fanout, clocks, views, hand-off SDC, coupling noise, the bounded
+proof) and every bad case failing as expected. The release commit,
+83bebc0, carries run 34's record and was cloned again.
+
+A second clean clone, of the release commit 83bebc0, was running its ``make signoff`` when this was written.
 
 9 Not run or open
 -----------------

@@ -94,4 +94,9 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        superseded)
 34     ``release_1_2.rst``         4   GDS, flow     +0.460     0          +0.124    n/a       n/a  2,147,559
        (release 1.2)               4   sign-off      +0.349     0          +0.117    n/a       0    2,147,559
+35     ``release_1_2.rst``         4   sign-off      +0.349     0          +0.117    n/a       0    2,147,559
+       (clean clone of 8d48097,
+       record failed)
+36     ``release_1_2.rst``         4   sign-off      running    n/a        n/a       n/a       n/a  2,147,559
+       (clean clone of 83bebc0)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
