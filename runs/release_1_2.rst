@@ -177,7 +177,8 @@ The cones of 435 endpoints changed: the AHB slave (193), the FIFO's write
 and read sides with their synchronizers, the reset control and four
 endpoints of the host port. The edit cut 444 pins, removed 9 registers and
 swept 1,049 cells, and added 1,071 cells (21 registers and 5 tie cells among
-them); the confined repair added 73 buffers and the AHB inputs 43.
+them); the confined repair inserted 80 cells and took 25 of the new buffers
+and one new tie cell out again, and the AHB inputs got 43 buffers.
 The ECO's figures against release 1.1 are listed in the following table,
 from sign-off's frozen check.
 
