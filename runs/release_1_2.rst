@@ -344,7 +344,21 @@ stages, fanout, clocks, views, hand-off SDC, coupling noise, the bounded
 proof) and every bad case failing as expected. The release commit,
 83bebc0, carries run 34's record and was cloned again.
 
-A second clean clone, of the release commit 83bebc0, was running its ``make signoff`` when this was written.
+A second clean clone, of the release commit 83bebc0, with ``build/``
+empty and the locked reference copy beside it, rebuilt release 1.1's final
+DEF byte for byte (equal to the clean clone of release 1.1) and the ECO's
+final DEF equal to run 34's, and its ``make signoff`` gave::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 791 s
+            note: placement: frozen.except allows 1058 changes
+            note: clock_tree: frozen.except allows 30 changes
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 192 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inverell_rja-eco: 32 passed; not applicable: rebuilt, levels
+
+Its ``make eco-check`` and ``signoff run signoff/inverell_rja_eco.toml --release`` were running when this was written.
 
 9 Not run or open
 -----------------

@@ -97,6 +97,6 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
 35     ``release_1_2.rst``         4   sign-off      +0.349     0          +0.117    n/a       0    2,147,559
        (clean clone of 8d48097,
        record failed)
-36     ``release_1_2.rst``         4   sign-off      running    n/a        n/a       n/a       n/a  2,147,559
+36     ``release_1_2.rst``         4   sign-off      +0.349     0          +0.117    n/a       0    2,147,559
        (clean clone of 83bebc0)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
