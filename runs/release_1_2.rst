@@ -358,7 +358,11 @@ final DEF equal to run 34's, and its ``make signoff`` gave::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS inverell_rja-eco: 32 passed; not applicable: rebuilt, levels
 
-Its ``make eco-check`` and ``signoff run signoff/inverell_rja_eco.toml --release`` were running when this was written.
+Its ``make eco-check`` then ran to its end with every own check passing on
+the ECO's layout and patched RTL and every bad case failing as expected,
+and ``make signoff`` ended with status 0. ``signoff run
+signoff/inverell_rja_eco.toml --release`` was running when this was
+written.
 
 9 Not run or open
 -----------------
