@@ -360,7 +360,7 @@ final DEF equal to run 34's, and its ``make signoff`` gave::
 
 Its ``make eco-check`` then ran to its end with every own check passing on
 the ECO's layout and patched RTL and every bad case failing as expected,
-and ``make signoff`` ended with status 0. ``signoff run
+and ``make signoff`` ended without an error (its log holds no failed target). ``signoff run
 signoff/inverell_rja_eco.toml --release`` was running when this was
 written.
 
