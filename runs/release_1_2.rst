@@ -361,8 +361,16 @@ final DEF equal to run 34's, and its ``make signoff`` gave::
 Its ``make eco-check`` then ran to its end with every own check passing on
 the ECO's layout and patched RTL and every bad case failing as expected,
 and ``make signoff`` ended without an error (its log holds no failed target). ``signoff run
-signoff/inverell_rja_eco.toml --release`` was running when this was
-written.
+signoff/inverell_rja_eco.toml --release``, started in the same clone once
+the sign-off of ``make signoff`` had ended, gave in 2,297 s::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       7 of 7 items passed
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inverell_rja-eco: 32 passed; not applicable: rebuilt, levels
+
+with nothing open among sign-off's checks. The project's own row in
+``signoff/pending``, the undecided proof, stays (section 2).
 
 9 Not run or open
 -----------------
