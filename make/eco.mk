@@ -171,7 +171,8 @@ eco-floorplan-check: $(ECO_BUILD)/6_final.odb
 # Every check of the project on the ECO's layout and patched RTL; the bad
 # cases that read the start's placement run on the start
 ECO_LAYOUT_CHECKS = $(filter-out floorplan-check floorplan-check-case,$(CHECKS)) \
-                    check-reset-noise check-reset-noise-case check-clear-bmc check-clear-proof-case
+                    check-reset-noise check-reset-noise-case check-clear-lemmas check-clear-lemmas-case \
+                    check-clear-reach check-clear-proof-case check-fifo-offers
 
 eco-check: eco-floorplan-check eco-except-check eco-except-check-case floorplan-check-case
 	$(ECO_SUB) $(ECO_LAYOUT_CHECKS)

@@ -7,8 +7,12 @@ module rja_sync2_bit (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
-  output logic q
+  output logic q,
+  output logic stage
 );
+
+  // The first stage is read by the invariants of the proof
+  assign stage = u_sync.stage;
 
   rja_sync2 #(.WIDTH(1)) u_sync (
     .clk   (clk),
@@ -25,8 +29,11 @@ module rja_sync2_pointer
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic [FIFO_PTR_BITS-1:0] d,
-  output logic [FIFO_PTR_BITS-1:0] q
+  output logic [FIFO_PTR_BITS-1:0] q,
+  output logic [FIFO_PTR_BITS-1:0] stage
 );
+
+  assign stage = u_sync.stage;
 
   rja_sync2 #(.WIDTH(FIFO_PTR_BITS)) u_sync (
     .clk   (clk),
@@ -41,8 +48,11 @@ module rja_reset_sync_async (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic [1:0] stage
 );
+
+  assign stage = u_sync.stage;
 
   rja_reset_sync #(.ASYNC_ASSERT(1'b1)) u_sync (
     .clk       (clk),
@@ -57,8 +67,11 @@ module rja_reset_sync_sampled (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic [1:0] stage
 );
+
+  assign stage = u_sync.stage;
 
   rja_reset_sync #(.ASYNC_ASSERT(1'b0)) u_sync (
     .clk       (clk),

@@ -9,7 +9,8 @@ module rja_sync2_bit (
   input  logic clk,
   input  logic rst_n,
   input  logic d,
-  output logic q
+  output logic q,
+  output logic stage
 );
 endmodule
 
@@ -20,7 +21,8 @@ module rja_sync2_pointer
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic [FIFO_PTR_BITS-1:0] d,
-  output logic [FIFO_PTR_BITS-1:0] q
+  output logic [FIFO_PTR_BITS-1:0] q,
+  output logic [FIFO_PTR_BITS-1:0] stage
 );
 endmodule
 
@@ -29,7 +31,8 @@ module rja_reset_sync_async (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic [1:0] stage
 );
 endmodule
 
@@ -38,7 +41,8 @@ module rja_reset_sync_sampled (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic [1:0] stage
 );
 endmodule
 
@@ -55,6 +59,8 @@ module rja_sync2 #(
   // the harness, free in every step.
   (* gclk *)        logic             step;
   (* free_choice *) logic [WIDTH-1:0] late;
+  // First stage of the real module, for the invariants of the proof
+  logic [WIDTH-1:0] stage;
   logic [WIDTH-1:0] d_prior;
   logic [WIDTH-1:0] d_seen;
 
@@ -71,14 +77,16 @@ module rja_sync2 #(
       .clk   (clk),
       .rst_n (rst_n),
       .d     (d_seen),
-      .q     (q)
+      .q     (q),
+      .stage (stage)
     );
   end else if (WIDTH == rja_pkg::FIFO_PTR_BITS) begin : g_pointer
     rja_sync2_pointer u_rtl (
       .clk   (clk),
       .rst_n (rst_n),
       .d     (d_seen),
-      .q     (q)
+      .q     (q),
+      .stage (stage)
     );
   end else begin : g_unknown
     $error("no elaborated copy of rja_sync2 for this width");
@@ -97,6 +105,7 @@ module rja_reset_sync #(
 
   (* gclk *)        logic step;
   (* free_choice *) logic late;
+  logic [1:0]      stage;
   logic            rst_prior_n;
   logic            rst_seen_n;
 
@@ -112,7 +121,8 @@ module rja_reset_sync #(
       .clk       (clk),
       .rst_in_n  (rst_seen_n),
       .scan_mode (scan_mode),
-      .rst_out_n (rst_out_n)
+      .rst_out_n (rst_out_n),
+      .stage     (stage)
     );
   end else begin : g_sampled
     assign rst_seen_n = late ? rst_prior_n : rst_in_n;
@@ -121,7 +131,8 @@ module rja_reset_sync #(
       .clk       (clk),
       .rst_in_n  (rst_seen_n),
       .scan_mode (scan_mode),
-      .rst_out_n (rst_out_n)
+      .rst_out_n (rst_out_n),
+      .stage     (stage)
     );
   end
 
