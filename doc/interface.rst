@@ -357,10 +357,45 @@ and only the fabric side's own step 3 drops it. The compute reset drops the
 acknowledge and clears the compute side's synchronizer of the request, but
 its flag keeps the compute side holding until it takes a request that it
 sees after its release, so a low acknowledge never ends a sequence early.
-Where a level is read late, across a stopped clock or a reset, the step
-that it starts finds the pointers already cleared and the FIFO empty, and
-repeats that clear. A reset in any phase therefore runs the sequence again,
-and a slow or stopped clock lengthens the sequence and never ends it early.
+A reset in any phase therefore runs the sequence again, and a slow or
+stopped clock lengthens the sequence and never ends it early.
+
+A reset pulse on one side, with the other side's clock slow or stopped, can
+pair a level with the other side's answer to an earlier request: the fabric
+side can take an acknowledge still high from the compute side's last clear
+as the answer to the request of its own reset, and the compute side can
+take a request still seen high after the fabric side dropped it. The
+sequence then takes one of the following orders besides steps 1 to 5.
+
+========  =================================================================
+Order     Event
+========  =================================================================
+A         The fabric side clears its write pointer (step 3) while the
+          compute side has released its hold
+B         The compute side clears its read pointer copy (step 2) while the
+          fabric side has released its hold
+C         The compute side releases its hold (step 4) before the fabric
+          side has answered its last clear
+D         The fabric side sees both resets, its copy of ``rst_core_n``
+          still low from a compute reset that it sampled late, and resets
+          its write pointer while the compute side has released its hold
+========  =================================================================
+
+In each order the side that clears changes nothing that the other side has
+sampled or is sampling. In order A the compute side's synchronizer of the
+write pointer reads 0 in both stages, from before the clear until the edge
+after it, and its read pointer and Gray copy are 0. The write pointer and
+its Gray copy can themselves be non-zero: they count beats taken before the
+fabric reset whose request the clear answers, which the clear discards as a
+fabric reset must. In order B the read pointer, its Gray copy and both
+stages of the fabric side's synchronizer are already 0, and in order D the
+write pointer, its Gray copy and the read pointer. Order C ends in order A
+or in a clear that the fabric side has already made. A compute side that
+has popped an entry since the last clear of the write pointer and has then
+held again does not release its hold before the next clear, and while
+nothing has been popped since that clear the read pointer copy that the
+fabric side samples is 0. These statements are proved for any clock ratio
+and any reset timing (Inverell-RJA FIFO Clear Proof, section 3).
 
 6.3 Access during and after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
