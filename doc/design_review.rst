@@ -174,7 +174,9 @@ listed in the following table.
        held until the sequence takes it. The compute side's flag reaches the
        fabric side through a synchronizer and raises the request.
      - Run ``reset_clocks`` (``clk_fabric`` stopped across a compute reset
-       in mid-traffic); the proof of the clear (``make check-clear-proof``)
+       in mid-traffic); the order lemmas and handshake invariant of the
+       clear (``make check-clear-lemmas``). The proof of P1 and P2
+       (``make check-clear-proof``) is undecided.
    * - 16
      - The request is high, the compute side has acknowledged and holds its
        synchronizer, and the write pointer is not yet cleared. ``clk_core``
@@ -190,7 +192,8 @@ listed in the following table.
        the proof, since one domain can see both resets while the other,
        its clock stopped, does not (Inverell-RJA Runs, release 1.2).
      - Run ``reset_clocks`` (a reset in each phase of the sequence with the
-       other clock stopped); the proof of the clear
+       other clock stopped); the order lemmas of the clear, which the first
+       form breaks (``make check-clear-lemmas-case``)
    * - 17
      - A pose-table read waits for its bank when ``clk_core`` stops and
        ``rst_fabric_n`` pulses. After the restart the host writes

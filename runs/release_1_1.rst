@@ -2,7 +2,7 @@ Release 1.1
 ===========
 
 Release 1.1 is the layout that ``make signoff`` builds from the release
-commit (tagged ``v1.1``): that of release 1.0's outline with trees on the
+commit cc4774f: that of release 1.0's outline with trees on the
 compute reset and the tied reset pins, vias at the technology LEF's
 resistance (``reset_trees.rst``), and the two reset ports laid out as long
 wires, each a chain of derived repeaters and a tree. Its views supersede
@@ -224,7 +224,7 @@ notes' section 1.1 lists the largest change of each figure at each corner.
 6 Clean clone
 -------------
 
-The release commit is cc4774f (tag ``v1.1``). A clean clone of it, with
+The release commit is cc4774f. A clean clone of it, with
 ``build/`` empty, ran ``make signoff`` (synthesis, layout, GDS, views, model
 check, hand-off, the whole sign-off and ``make check``) at the default of 8
 threads, and then the sign-off command's release run, both from the clone's

@@ -13,6 +13,13 @@ database (``make/eco.mk``). The layout was first built and signed off in
 the working checkout and then rebuilt from a clean clone of the release
 commit (section 8).
 
+The records were completed afterwards, without a change of the design or
+the layout, in ``release_1_2_clear.rst``: the orders of the clears found by
+the proof are worked through, the bounded check is replaced, the first form
+of the sequence is a fault of the ECO configuration and the kit's extra DRC
+rules were run on the released GDS. Sections 2 and 9 below give the state
+at the release.
+
 1 The fault, shown on release 1.1
 ---------------------------------
 

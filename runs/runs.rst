@@ -7,7 +7,7 @@ the worst at the fast corner, both on ``clk_core`` in functional mode. The
 flow's own figures come from its final report with the extraction rules at
 nominal RC; up to run 16 its vias had a tenth of the technology LEF's
 resistance (``reset_trees.rst``). Sign-off figures are marked as such. Area is the cell and macro
-area of the final database. Runs 26 to 34 are the ECO of release 1.2, which
+area of the final database. Runs 26 to 38 are the ECO of release 1.2, which
 changes only the fabric logic and the reset control, so their figures on
 ``clk_core`` are release 1.1's; ``release_1_2.rst`` gives those of
 ``clk_fabric``.
@@ -99,4 +99,9 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        record failed)
 36     ``release_1_2.rst``         4   sign-off      +0.349     0          +0.117    n/a       0    2,147,559
        (clean clone of 83bebc0)
+37     ``release_1_2_clear.rst``   4   sign-off      +0.349     0          +0.117    n/a       0    2,147,559
+       (run 34's layout, new
+       bench case and fault)
+38     ``release_1_2_clear.rst``   4   DRC, extra    n/a        n/a        n/a       n/a       0    2,147,559
+       (release 1.2 GDS)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
