@@ -389,13 +389,13 @@ its Gray copy can themselves be non-zero: they count beats taken before the
 fabric reset whose request the clear answers, which the clear discards as a
 fabric reset must. In order B the read pointer, its Gray copy and both
 stages of the fabric side's synchronizer are already 0, and in order D the
-write pointer, its Gray copy and the read pointer. Order C ends in order A
-or in a clear that the fabric side has already made. A compute side that
-has popped an entry since the last clear of the write pointer and has then
-held again does not release its hold before the next clear, and while
-nothing has been popped since that clear the read pointer copy that the
-fabric side samples is 0. These statements are proved for any clock ratio
-and any reset timing (Inverell-RJA FIFO Clear Proof, section 3).
+write pointer, its Gray copy and the read pointer. For order C, a compute
+side that has popped an entry since the last clear of the write pointer and
+has then held again does not release its hold before the next clear, and
+while nothing has been popped since that clear the read pointer copy that
+the fabric side samples is 0. These statements are proved for any clock
+ratio and any reset timing (Inverell-RJA FIFO Clear Proof, sections 1.1
+and 3.1).
 
 6.3 Access during and after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

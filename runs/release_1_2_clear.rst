@@ -42,12 +42,11 @@ and both resets free, and again with the interface's minimum reset lengths
 D the compute side's synchronizer of the write pointer reads 0 in both
 stages and its read pointer and Gray copy are 0, from before the clear
 until the edge after it. In order B the read pointer, its Gray copy and
-both stages of the fabric side's synchronizer are already 0. Order C ends
-in order A or after a clear that the fabric side has already made: a
-compute side that has popped an entry since the last write pointer clear and
-has then held again does not release before the next such clear, and while
-nothing has been popped the read pointer copy that the fabric side samples
-is 0.
+both stages of the fabric side's synchronizer are already 0. For order C,
+a compute side that has popped an entry since the last write pointer clear
+and has then held again does not release before the next such clear, and
+while nothing has been popped the read pointer copy that the fabric side
+samples is 0.
 
 The write pointer itself is not always 0 in order A. The reach task finds
 the clear with a non-zero Gray copy of the write pointer at step 64 with
