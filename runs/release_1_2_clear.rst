@@ -261,9 +261,33 @@ among them::
     check-clear-proof-case: release 1.1 fails as expected
     check-fifo-offers: every entry offered in the reset_clocks run was written after the last clear and not yet popped
 
-The layout did not change, so no clean clone was rebuilt and no ``--release``
-run was repeated; release 1.2's verdicts stand on its commit 83bebc0
-(``release_1_2.rst``, section 8). ``.ci/run``, on a clean clone of fde5737
+A clean clone of commit 4434a0d, with ``build/`` empty and the locked
+reference copy beside it, rebuilt release 1.1's final DEF and the ECO's
+final DEF byte for byte equal to those of the working checkout and of the
+release clone of 83bebc0, and its ``make signoff`` ended without an error in
+4,002 s::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 846 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 164 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inverell_rja-eco: 32 passed; not applicable: rebuilt, levels
+
+Its ``make eco-check`` ran to its end with every own check passing and every
+bad case failing as expected (the order lemmas 7 of 7 and the handshake
+invariant 30 of 30 in 54 to 67 s a task). ``signoff run
+signoff/inverell_rja_eco.toml --release`` in the same clone then gave in
+2,000 s::
+
+    PASS  faults       3 of 3 items passed, 162 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inverell_rja-eco: 32 passed; not applicable: rebuilt, levels
+
+with nothing open among sign-off's checks; the project's own row in
+``signoff/pending``, the undecided proof, stays.
+
+``.ci/run``, on a clean clone of fde5737
 (the last commit of that record) with an empty home folder, passed in
 842 s with one or two proof runs of one thread beside it, which is as near
 to alone as it was timed. On a clean clone of this record's bench commit it
@@ -281,8 +305,6 @@ passed in 882 s, with ``make eco-check`` running beside it.
 - No bench case was written for order A, since nothing at the pins or in
   the checkers differs in it. Its reach with the minimum reset lengths
   (step 73) came from one exploratory run outside the committed tasks.
-- No clean clone and no ``--release`` run were made with this record's
-  bench case and fault, since the layout is release 1.2's.
 - The weaker points of release 1.2 stand (``release_1_2.rst``, section 9):
   the AHB inputs' setup and the fabric clock's slack against release 1.1,
   the reset strings and the ``clk_fabric`` skew.
