@@ -83,7 +83,8 @@
       "+test=reset_fabric +seed=5",
       "+test=reset_core +seed=7",
       "+test=reset_both +seed=11",
-      "+test=camera_write"
+      "+test=camera_write",
+      "+test=reset_clocks +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

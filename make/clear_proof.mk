@@ -3,13 +3,14 @@
 # Formal proof of the observation FIFO clear sequence
 # ============================================================================
 
-CLEAR_PROOF_RTL     ?= build/eco/src/rtl
-CLEAR_PROOF_OLD_RTL ?= rtl
+CLEAR_PROOF_RTL     ?= rtl
 CLEAR_PROOF_OUT     ?= $(BUILD)/clear_proof
 CLEAR_PROOF_TIMEOUT ?= 3600
 CLEAR_LEMMA_TIMEOUT ?= 900
 CLEAR_PROOF_FILE     = tests/cases/fifo_clear/fifo_clear.sby
-CLEAR_FIRST_FORM     = tests/faults/eco_first_clear_form.patch
+CLEAR_FIRST_FORM     = tests/faults/first_clear_form.patch
+CLEAR_OLD_FORM       = tests/faults/release_1_1_clear.patch
+CLEAR_PROOF_OLD_RTL  = $(CLEAR_PROOF_OUT)/old_form/rtl
 CLEAR_PROOF_SOURCES  = rja_pkg.sv rja_sync2.sv rja_reset_sync.sv \
                        rja_reset_control.sv rja_fifo_write.sv rja_fifo_read.sv
 
@@ -56,7 +57,7 @@ check-clear-lemmas-case:
 	$(call clear_proof_sources,$(CLEAR_PROOF_RTL),check-clear-lemmas-case)
 	@rm -rf $(CLEAR_PROOF_OUT)/first_form && mkdir -p $(CLEAR_PROOF_OUT)/first_form
 	@cp -r $(CLEAR_PROOF_RTL) $(CLEAR_PROOF_OUT)/first_form/rtl
-	@patch -p4 -s -d $(CLEAR_PROOF_OUT)/first_form < $(CLEAR_FIRST_FORM) \
+	@patch -p1 -s -d $(CLEAR_PROOF_OUT)/first_form < $(CLEAR_FIRST_FORM) \
 	  || { echo "FAIL check-clear-lemmas-case: $(CLEAR_FIRST_FORM) does not apply"; exit 1; }
 	@CLEAR_PROOF_RTL=$(abspath $(CLEAR_PROOF_OUT)/first_form/rtl) timeout $(CLEAR_LEMMA_TIMEOUT) \
 	  sby -f -d $(CLEAR_PROOF_OUT)/first_form/orders $(CLEAR_PROOF_FILE) orders \
@@ -99,9 +100,14 @@ check-clear-proof:
 	if [ $$failed -ne 0 ]; then echo "FAIL check-clear-proof: P1 and P2 are not proved"; exit 1; fi
 	@echo "check-clear-proof: P1 and P2 hold for any clock ratio and reset timing, given the order lemmas and the handshake invariant of check-clear-lemmas (abc pdr)"
 
-# Release 1.1 on the same harness must end with a failed P1 or P2 assertion
+# Release 1.1's clear, planted in a copy, must end with a failed P1 or P2
+# assertion on the same harness
 check-clear-proof-case:
-	$(call clear_proof_sources,$(CLEAR_PROOF_OLD_RTL),check-clear-proof-case)
+	$(call clear_proof_sources,$(CLEAR_PROOF_RTL),check-clear-proof-case)
+	@rm -rf $(CLEAR_PROOF_OUT)/old_form && mkdir -p $(CLEAR_PROOF_OUT)/old_form
+	@cp -r $(CLEAR_PROOF_RTL) $(CLEAR_PROOF_OLD_RTL)
+	@patch -p1 -s -d $(CLEAR_PROOF_OUT)/old_form < $(CLEAR_OLD_FORM) \
+	  || { echo "FAIL check-clear-proof-case: $(CLEAR_OLD_FORM) does not apply"; exit 1; }
 	@$(call clear_proof_task,old_clear,CLEAR_PROOF_OLD_RTL,$(CLEAR_PROOF_OLD_RTL),$(CLEAR_PROOF_TIMEOUT))
 	@grep -q "Assert failed in rja_fifo_clear: p[12]_" $(CLEAR_PROOF_OUT)/old_clear.log \
 	  || { tail -5 $(CLEAR_PROOF_OUT)/old_clear.log; \
@@ -110,3 +116,5 @@ check-clear-proof-case:
 	@echo "check-clear-proof-case: release 1.1 fails as expected"
 
 .PHONY: check-clear-lemmas check-clear-lemmas-case check-clear-reach check-clear-proof check-clear-proof-case
+
+CHECKS += check-clear-lemmas check-clear-lemmas-case check-clear-reach check-clear-proof-case

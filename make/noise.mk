@@ -26,4 +26,6 @@ check-reset-noise-case:
 	  $(PYTHON_EXE) scripts/reset_noise.py --spef $(NOISE_CASE)/coupled_reset.spef \
 	  --nets $(NOISE_CASE)/victims.txt --liberty $(CELL_LIB_SLOW)
 
+CHECKS += check-reset-noise check-reset-noise-case
+
 .PHONY: check-reset-noise check-reset-noise-case

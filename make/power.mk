@@ -4,8 +4,8 @@
 # ============================================================================
 
 POWER_OUT      ?= build/power_breakdown
-POWER_SIGNOFF  ?= build/signoff/inverell_rja_eco
-POWER_DEF      ?= build/eco/flow/6_final.def
+POWER_SIGNOFF  ?= build/signoff/inverell_rja
+POWER_DEF      ?= $(BUILD)/6_final.def
 POWER_CASE      = tests/cases/power_breakdown_bad
 POWER_LIBRARY   = $(addprefix --liberty ,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)) $(addprefix --lef ,$(LEF_FILES))
 

@@ -53,9 +53,12 @@ module inverell_rja
   logic core_hold_n;
   /* verilator lint_on SYNCASYNCNET */
   logic core_both_rst_n;
-  logic fabric_core_rst_n;
-  logic fabric_ptr_rst_n;
+  logic core_usable;
+  logic core_clear;
   logic fabric_hold_n;
+  logic fabric_both_rst_n;
+  logic fabric_usable;
+  logic fabric_clear;
 
   // FIFO
   logic                     fifo_low;
@@ -143,9 +146,12 @@ module inverell_rja
     .core_edge_rst_n   (core_edge_rst_n),
     .core_hold_n       (core_hold_n),
     .core_both_rst_n   (core_both_rst_n),
-    .fabric_core_rst_n (fabric_core_rst_n),
-    .fabric_ptr_rst_n  (fabric_ptr_rst_n),
-    .fabric_hold_n     (fabric_hold_n)
+    .core_usable       (core_usable),
+    .core_clear        (core_clear),
+    .fabric_hold_n     (fabric_hold_n),
+    .fabric_both_rst_n (fabric_both_rst_n),
+    .fabric_usable     (fabric_usable),
+    .fabric_clear      (fabric_clear)
   );
 
   // ==========================================================================
@@ -155,7 +161,7 @@ module inverell_rja
   rja_ahb_slave u_ahb_slave (
     .clk            (clk_fabric),
     .rst_n          (rst_fabric_n),
-    .core_rst_n     (fabric_core_rst_n),
+    .core_usable    (fabric_usable),
     .hsel           (ahb_hsel),
     .haddr          (ahb_haddr),
     .htrans         (ahb_htrans),
@@ -184,9 +190,10 @@ module inverell_rja
   rja_fifo_write u_fifo_write (
     .clk            (clk_fabric),
     .rst_n          (rst_fabric_n),
-    .ptr_rst_n      (fabric_ptr_rst_n),
+    .both_rst_n     (fabric_both_rst_n),
     .hold_n         (fabric_hold_n),
-    .core_rst_n     (fabric_core_rst_n),
+    .usable         (fabric_usable),
+    .clear          (fabric_clear),
     .low_beat       (fifo_low),
     .high_beat      (fifo_high),
     .low_ok         (fifo_low_ok),
@@ -235,6 +242,8 @@ module inverell_rja
     .clk        (clk_core),
     .hold_n     (core_hold_n),
     .both_rst_n (core_both_rst_n),
+    .usable     (core_usable),
+    .clear      (core_clear),
     .wptr_gray  (wptr_gray),
     .rptr_gray  (rptr_gray),
     .pop        (fifo_pop),

@@ -8,7 +8,7 @@ module rja_ahb_slave
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_usable,
 
   // AHB-Lite
   input  logic        hsel,
@@ -77,7 +77,7 @@ module rja_ahb_slave
   logic [31:0] wbuf;
   logic [31:0] rbuf;
 
-  assign in_reset = ~core_rst_n;
+  assign in_reset = ~core_usable;
 
   rja_sync2 u_ack_sync (
     .clk   (clk),
@@ -125,7 +125,7 @@ module rja_ahb_slave
     if (win_table) begin
       read_value = rbuf;
     end else if (reg_stat) begin
-      read_value = {15'd0, in_reset, 7'd0, overflow, 1'b0, free_bursts};
+      read_value = {15'd0, in_reset, 7'd0, overflow, 1'b0, in_reset ? 7'd0 : free_bursts};
     end else begin
       read_value = RJA_ID;
     end

@@ -9,6 +9,8 @@ module rja_fifo_read
   input  logic                     clk,
   input  logic                     hold_n,
   input  logic                     both_rst_n,
+  input  logic                     usable,
+  input  logic                     clear,
 
   // Pointers across the clock boundary
   input  logic [FIFO_PTR_BITS-1:0] wptr_gray,
@@ -52,7 +54,7 @@ module rja_fifo_read
       ready <= 1'b0;
     end else begin
       rptr  <= rptr_next;
-      ready <= wptr_bin != rptr_next;
+      ready <= usable & (wptr_bin != rptr_next);
     end
   end
 
@@ -60,11 +62,13 @@ module rja_fifo_read
     read_addr <= rptr_next[7:0];
   end
 
-  // The copy seen by the fabric side freezes during a hold and takes the
-  // cleared pointer at the first edge after it, while the fabric side still
-  // holds its synchronizer.
+  // The copy seen by the fabric side freezes during a hold and is cleared
+  // when the compute side takes a clear request, while the fabric side holds
+  // its synchronizer.
   always_ff @(posedge clk or negedge both_rst_n) begin
     if (!both_rst_n) begin
+      rptr_gray <= '0;
+    end else if (clear) begin
       rptr_gray <= '0;
     end else if (hold_n) begin
       rptr_gray <= rptr ^ (rptr >> 1);

@@ -8,9 +8,10 @@ module rja_fifo_write
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     ptr_rst_n,
+  input  logic                     both_rst_n,
   input  logic                     hold_n,
-  input  logic                     core_rst_n,
+  input  logic                     usable,
+  input  logic                     clear,
 
   // Address phase of a FIFO beat
   input  logic                     low_beat,
@@ -64,7 +65,7 @@ module rja_fifo_write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= 1'b0;
-    end else if (!core_rst_n) begin
+    end else if (!usable) begin
       held <= 1'b0;
     end else if (high_take) begin
       held <= 1'b0;
@@ -106,8 +107,14 @@ module rja_fifo_write
   assign used_next = wptr_next - rptr_bin;
   assign free_next = 9'(FIFO_DEPTH) - used_next;
 
-  always_ff @(posedge clk or negedge ptr_rst_n) begin
-    if (!ptr_rst_n) begin
+  // Cleared by the clear sequence alone, while the compute side holds its
+  // synchronizer
+  always_ff @(posedge clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      wptr        <= '0;
+      full        <= 1'b0;
+      free_bursts <= 7'(FIFO_DEPTH / 4);
+    end else if (clear) begin
       wptr        <= '0;
       full        <= 1'b0;
       free_bursts <= 7'(FIFO_DEPTH / 4);
@@ -119,8 +126,10 @@ module rja_fifo_write
   end
 
   // The pointer moves to the compute side at the write edge of the high half
-  always_ff @(posedge clk or negedge ptr_rst_n) begin
-    if (!ptr_rst_n) begin
+  always_ff @(posedge clk or negedge both_rst_n) begin
+    if (!both_rst_n) begin
+      wptr_gray <= '0;
+    end else if (clear) begin
       wptr_gray <= '0;
     end else if (hi_write) begin
       wptr_gray <= wptr ^ (wptr >> 1);
@@ -131,18 +140,21 @@ module rja_fifo_write
   // Macro write ports
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge ptr_rst_n) begin
-    if (!ptr_rst_n) begin
+  // A beat whose data phase a fabric reset cuts is never written. The
+  // write enables themselves change only at a clock edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       lo_pending <= 1'b0;
       hi_pending <= 1'b0;
-      lo_write   <= 1'b0;
-      hi_write   <= 1'b0;
     end else begin
       lo_pending <= low_take;
       hi_pending <= high_take;
-      lo_write   <= lo_pending;
-      hi_write   <= hi_pending;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lo_write <= lo_pending;
+    hi_write <= hi_pending;
   end
 
   always_ff @(posedge clk) begin

@@ -15,11 +15,25 @@ module inverell_rja_tb;
   localparam real CORE_PHASE    = 1.3;
   localparam real RESET_NS      = 100.0;
 
+  // Longest clear sequence
+  localparam int CLEAR_FABRIC_EDGES = 13;
+  localparam int CLEAR_CORE_EDGES   = 9;
+
   real    core_period = 7.5;
   logic   clk_core    = 1'b0;
   logic   clk_fabric  = 1'b0;
   longint core_cycle  = 0;
   longint fabric_cycle = 0;
+
+  // Period in force and stop of each clock, changed only by reset_clocks.
+  // A stopped clock halts after its low half and gives its next rising edge
+  // at the moment it is started again.
+  real    core_running     = 7.5;
+  bit     core_stopped     = 0;
+  real    core_last_edge   = 0.0;
+  real    fabric_running   = FABRIC_PERIOD;
+  bit     fabric_stopped   = 0;
+  real    fabric_last_edge = 0.0;
 
   logic rst_core_n   = 1'b1;
   logic rst_fabric_n = 1'b1;
@@ -45,22 +59,29 @@ module inverell_rja_tb;
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 7.5;
+    core_running = core_period;
     #(CORE_PHASE);
     forever begin
       core_cycle++;
-      clk_core = 1'b1;
-      #(core_period / 2.0);
+      clk_core       = 1'b1;
+      core_last_edge = $realtime;
+      #(core_running / 2.0);
       clk_core = 1'b0;
-      #(core_period / 2.0);
+      #(core_running / 2.0);
+      if (core_stopped)
+        wait (!core_stopped);
     end
   end
 
   initial begin
     forever begin
-      #(FABRIC_PERIOD / 2.0);
+      #(fabric_running / 2.0);
+      if (fabric_stopped)
+        wait (!fabric_stopped);
       fabric_cycle++;
-      clk_fabric = 1'b1;
-      #(FABRIC_PERIOD / 2.0);
+      clk_fabric       = 1'b1;
+      fabric_last_edge = $realtime;
+      #(fabric_running / 2.0);
       clk_fabric = 1'b0;
     end
   end
@@ -230,7 +251,10 @@ module inverell_rja_tb;
         first_failure = message;
         first_time    = $realtime;
       end
-      if (failures <= 30)
+      if (case_failure == "")
+        case_failure = message;
+      case_printed++;
+      if (failures <= 30 || case_printed <= 6)
         $display("[%0t] ERROR %s: %s", $time, test_name, message);
     endfunction
 
@@ -246,7 +270,12 @@ module inverell_rja_tb;
     endfunction
 
     function real compute_wait_limit();
-      return 12.0 + $ceil(9.0 * core_period / FABRIC_PERIOD);
+      return 12.0 + $ceil(9.0 * ((slowest_core > core_period) ? slowest_core : core_period) / FABRIC_PERIOD);
+    endfunction
+
+    // Bound of the clear sequence
+    function real clear_bound();
+      return real'(CLEAR_FABRIC_EDGES) * fabric_running + real'(CLEAR_CORE_EDGES) * core_running;
     endfunction
 
     // ========================================================================
@@ -621,7 +650,7 @@ module inverell_rja_tb;
     endtask
 
     // Writes count entries of feed_list, one burst whenever FIFO_STAT shows room
-    task feed(input int count);
+    task feed(input int count, input int refusal = REFUSE_NONE);
       feed_stopped = 0;
       while (count > 0 && feed_list.size() > 0) begin
         logic [31:0] status;
@@ -657,8 +686,14 @@ module inverell_rja_tb;
         post_burst(indices, take);
         for (int j = 0; j < take; j++) begin
           master.wait_tag(burst_high[j]);
-          void'(register_entry(indices[j], burst_low[j], burst_high[j], policies[j], REFUSE_NONE));
+          void'(register_entry(indices[j], burst_low[j], burst_high[j], policies[j], refusal));
+          if (refusal == REFUSE_RESET) begin
+            traffic_low.push_back(burst_low[j]);
+            traffic_high.push_back(burst_high[j]);
+          end
           if (master.status(burst_high[j]) == ABORT)
+            feed_stopped = 1;
+          if (refusal == REFUSE_RESET && (master.status(burst_low[j]) == ERROR || master.status(burst_high[j]) == ERROR))
             feed_stopped = 1;
         end
         count -= take;
@@ -1395,6 +1430,7 @@ module inverell_rja_tb;
       $display("%s: %s/%s", what, status_text(low_tag), status_text(high_tag));
       check_response(high_tag, EXPECT_ERROR, SIDE_ANY, {what, ": high beat after the release"});
       void'(register_entry(index, low_tag, high_tag, POLICY_FORBIDDEN, REFUSE_RESET));
+      wait_compute_ready(what);
       check_fifo_empty({what, ": after the high beat"});
       check_read(ADDR_CTRL, {31'h0, run}, 32'hFFFF_FFFF, SIDE_COMPUTE, {what, ": CTRL after the release"});
       if (!run)
@@ -1479,15 +1515,16 @@ module inverell_rja_tb;
     // Fabric reset
     // ------------------------------------------------------------------------
 
-    // Transfers in the first cycle after the release, by variant. The caller
-    // checks posted transfers, the entries are registered here.
+    // Transfers in the first cycle after the release, by variant. The clear
+    // that the reset asks for is still in progress, so ID and FIFO_STAT
+    // answer OKAY and every other transfer ERROR. The caller checks posted
+    // transfers, the entries are registered here.
     int release_tags [$];
     int release_index;
 
     function void after_fabric_release(int variant, string what);
       logic [63:0] entry;
       int          landmark;
-      logic [63:0] word;
 
       release_index = next_pick();
       entry         = case_obs[release_index];
@@ -1495,10 +1532,7 @@ module inverell_rja_tb;
       case (variant % 4)
         0: begin
           landmark = unused_landmark(variant % 2);
-          word     = random_word();
-          post_word(landmark_address(landmark), word, {what, ": first write after release"});
-          post_word_check(landmark_address(landmark), word, {what, ": read after the first write"});
-          landmark_shadow[landmark] = word;
+          post_refused_word(landmark_address(landmark), random_word(), {what, ": first write after release"});
         end
         1: begin
           void'(post_checked(ADDR_ID, 1'b0, ID_VALUE, 32'hFFFF_FFFF, EXPECT_OKAY, SIDE_FABRIC, {what, ": first read"}));
@@ -1512,22 +1546,57 @@ module inverell_rja_tb;
           release_tags.push_back(master.post(ADDR_FIFO | 14'h4, 1'b1, entry[63:32]));
         end
         default: begin
-          void'(post_checked(ADDR_CTRL, 1'b0, 32'h1, 32'hFFFF_FFFF, EXPECT_OKAY, SIDE_COMPUTE, {what, ": first read of CTRL"}));
+          void'(post_checked(ADDR_CTRL, 1'b0, 32'h0, 32'h0, EXPECT_ERROR, SIDE_ANY, {what, ": first read of CTRL"}));
           landmark = unused_landmark(1);
-          word     = random_word();
-          post_word(landmark_address(landmark), word, {what, ": write after release"});
-          post_word_check(landmark_address(landmark), word, {what, ": read after release"});
-          landmark_shadow[landmark] = word;
+          post_refused_word(landmark_address(landmark), random_word(), {what, ": write after release"});
         end
       endcase
     endfunction
 
-    task register_release_entry();
+    // Table word refused in the clear
+    function void post_refused_word(logic [13:0] address, logic [63:0] word, string what);
+      void'(post_checked(address, 1'b1, word[31:0], 32'h0, EXPECT_EITHER, SIDE_ANY, {what, " low half"}));
+      void'(post_checked(address | 14'h4, 1'b1, word[63:32], 32'h0, EXPECT_ERROR, SIDE_ANY, {what, " high half"}));
+      void'(post_checked(address, 1'b0, 32'h0, 32'h0, EXPECT_ERROR, SIDE_ANY, {what, " low half read"}));
+      void'(post_checked(address | 14'h4, 1'b0, 32'h0, 32'h0, EXPECT_EITHER, SIDE_ANY, {what, " high half read"}));
+    endfunction
+
+    task register_release_entry(input string what);
       if (release_tags.size() == 2) begin
         master.wait_tag(release_tags[1]);
-        void'(register_entry(release_index, release_tags[0], release_tags[1], POLICY_NORMAL, REFUSE_NONE));
+        check_response(release_tags[0], EXPECT_ERROR, SIDE_ANY, {what, ": FIFO low beat after release"});
+        check_response(release_tags[1], EXPECT_ERROR, SIDE_ANY, {what, ": FIFO high beat after release"});
+        void'(register_entry(release_index, release_tags[0], release_tags[1], POLICY_FORBIDDEN, REFUSE_RESET));
       end
     endtask
+
+    // First-cycle transfers after the clear
+    function void after_fabric_ready(int variant, string what);
+      int          landmark;
+      logic [63:0] word;
+
+      case (variant % 4)
+        0: begin
+          landmark = unused_landmark(variant % 2);
+          word     = random_word();
+          post_word(landmark_address(landmark), word, {what, ": first write after the clear"});
+          post_word_check(landmark_address(landmark), word, {what, ": read after the first write"});
+          landmark_shadow[landmark] = word;
+        end
+        1, 2: begin
+          void'(post_checked(ADDR_ID, 1'b0, ID_VALUE, 32'hFFFF_FFFF, EXPECT_OKAY, SIDE_FABRIC, {what, ": ID after the clear"}));
+          queue_feed(next_pick());
+        end
+        default: begin
+          void'(post_checked(ADDR_CTRL, 1'b0, 32'h1, 32'hFFFF_FFFF, EXPECT_OKAY, SIDE_COMPUTE, {what, ": first read of CTRL"}));
+          landmark = unused_landmark(1);
+          word     = random_word();
+          post_word(landmark_address(landmark), word, {what, ": write after the clear"});
+          post_word_check(landmark_address(landmark), word, {what, ": read after the clear"});
+          landmark_shadow[landmark] = word;
+        end
+      endcase
+    endfunction
 
     task wait_fabric_edge(input longint target_edge);
       while (fabric_cycle < target_edge)
@@ -1584,9 +1653,13 @@ module inverell_rja_tb;
           void'(register_entry(target_index[j], target_low[j], target_high[j], POLICY_NORMAL, REFUSE_RESET));
       mark_uncertain(asserted + 300.0 * core_period);
       finish_posted();
-      register_release_entry();
+      register_release_entry(what);
+      wait_compute_ready(what);
       if (kind == TARGET_HANDSHAKE && target_is_write)
         check_target_word(0, what);
+      after_fabric_ready(variant, what);
+      finish_posted();
+      feed(feed_list.size());
 
       wait_core(320);
       check_prefix(what);
@@ -1621,6 +1694,7 @@ module inverell_rja_tb;
       #1.0;
       rst_fabric_n = 1'b1;
       overflow_expected = 0;
+      wait_compute_ready("fabric reset of a full FIFO");
       check_fifo_empty("fabric reset of a full FIFO");
       check_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, SIDE_COMPUTE, "CTRL.run kept clear");
       set_run(1);
@@ -1675,7 +1749,7 @@ module inverell_rja_tb;
     // Polls FIFO_STAT after the release and accesses the compute side at once
     task after_core_release(input real released, input int variant, input string what);
       logic [31:0] status;
-      real         limit = released + 3.0 * core_period + 5.0 * FABRIC_PERIOD;
+      real         limit = released + clear_bound();
 
       for (int polls = 0; polls < 40; polls++) begin
         int poll = master.post(ADDR_FIFO_STAT, 1'b0, 32'h0);
@@ -1995,6 +2069,1606 @@ module inverell_rja_tb;
       pick_cursor = random_below(picks.size());
       for (int i = 0; i < 10; i++)
         both_reset_iteration((i < 2) ? 0 : random_below(5));
+    endtask
+
+    // ========================================================================
+    // Run: reset_clocks
+    // ========================================================================
+
+    localparam real EDGE_MARGIN          = 1.0;
+    localparam real SLOW_CORE_PERIOD [2] = '{40.0, 160.0};
+    localparam real SLOW_FABRIC_PERIOD   = 200.0;
+    localparam int  DRAIN_CYCLES         = 120;
+
+    localparam int DOMAIN_FABRIC = 0;
+    localparam int DOMAIN_CORE   = 1;
+
+    localparam int ACCESS_FIFO        = 0;
+    localparam int ACCESS_CONTROL     = 1;
+    localparam int ACCESS_TABLE_READ  = 2;
+    localparam int ACCESS_ID          = 3;
+    localparam int ACCESS_STATUS      = 4;
+    localparam int ACCESS_CAMERA      = 5;
+    localparam int ACCESS_TABLE_WRITE = 6;
+    localparam int ACCESS_KINDS       = 7;
+
+    // Outside the rotation
+    localparam int ACCESS_RUN_WRITE = 7;
+
+    bit  hang_guard     = 0;
+    int  hangs          = 0;
+    int  avoid_landmark = -1;
+    bit  run_expected   = 1;
+    real slowest_core   = 0.0;
+
+    // A conditional on two string literals pads the shorter one, so strings
+    // are chosen through arguments.
+    function string either_text(bit condition, string chosen, string other);
+      if (condition)
+        return chosen;
+      return other;
+    endfunction
+
+    function string domain_text(int domain);
+      return either_text(domain == DOMAIN_FABRIC, "fabric", "compute");
+    endfunction
+
+    function string access_text(int kind);
+      case (kind)
+        ACCESS_FIFO:        return "FIFO entry";
+        ACCESS_CONTROL:     return "CTRL read";
+        ACCESS_TABLE_READ:  return "table read";
+        ACCESS_ID:          return "ID read";
+        ACCESS_STATUS:      return "FIFO_STAT read";
+        ACCESS_CAMERA:      return "camera read";
+        ACCESS_RUN_WRITE:   return "CTRL write";
+        default:            return "table write";
+      endcase
+    endfunction
+
+    function real random_ns(real limit);
+      return limit * real'(random_below(1000)) / 1000.0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Clock control
+    // ------------------------------------------------------------------------
+
+    function real edge_distance(real moment, real last_edge, real spacing);
+      real phase = moment - last_edge;
+      phase = phase - spacing * $floor(phase / spacing);
+      return (phase < spacing - phase) ? phase : spacing - phase;
+    endfunction
+
+    // Reset pins clear of both edges
+    function bit pins_clear(real moment);
+      if (!core_stopped && edge_distance(moment, core_last_edge, core_running / 2.0) < EDGE_MARGIN)
+        return 0;
+      if (!fabric_stopped && edge_distance(moment, fabric_last_edge, fabric_running / 2.0) < EDGE_MARGIN)
+        return 0;
+      return 1;
+    endfunction
+
+    task wait_pins_clear();
+      while (!pins_clear($realtime))
+        #0.25;
+    endtask
+
+    // Restart clear of the other clock
+    function bit start_clear(real moment, real period, bit other_stopped, real other_last, real other_period);
+      if (other_stopped)
+        return 1;
+      for (int k = 0; k < 40; k++)
+        if (edge_distance(moment + real'(k) * period, other_last, other_period) < EDGE_MARGIN)
+          return 0;
+      return 1;
+    endfunction
+
+    // Halt after the low half
+    task stop_core();
+      core_stopped = 1'b1;
+      while ($realtime < core_last_edge + core_running)
+        #0.25;
+    endtask
+
+    task stop_fabric();
+      fabric_stopped = 1'b1;
+      while ($realtime < fabric_last_edge + fabric_running)
+        #0.25;
+    endtask
+
+    task start_core(input real period, input real delay);
+      #(delay);
+      while (!start_clear($realtime, period, fabric_stopped, fabric_last_edge, fabric_running))
+        #0.25;
+      core_running = period;
+      core_stopped = 1'b0;
+      if (period > slowest_core)
+        slowest_core = period;
+    endtask
+
+    task start_fabric(input real period, input real delay);
+      #(delay);
+      while (!start_clear($realtime, period, core_stopped, core_last_edge, core_running))
+        #0.25;
+      fabric_running = period;
+      fabric_stopped = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Resets at the minimum length
+    // ------------------------------------------------------------------------
+
+    // Release just after a clk_fabric edge
+    task fabric_reset_min(input int cycles, output real asserted, output real released);
+      wait_pins_clear();
+      rst_fabric_n = 1'b0;
+      asserted     = $realtime;
+      do
+        @(posedge clk_fabric);
+      while ($realtime + 1.0 < asserted + real'(cycles) * fabric_running);
+      #1.0;
+      wait_pins_clear();
+      rst_fabric_n = 1'b1;
+      released     = $realtime;
+    endtask
+
+    // Length and four clk_core edges
+    task core_reset_min(input real length, output real asserted, output real released);
+      longint first;
+      wait_pins_clear();
+      core_reset_assert();
+      asserted = $realtime;
+      first    = core_cycle;
+      #(length);
+      while (core_cycle - first < 4)
+        @(posedge clk_core);
+      wait_pins_clear();
+      rst_core_n = 1'b1;
+      released   = $realtime;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Traffic and the entries a reset meets
+    // ------------------------------------------------------------------------
+
+    int traffic_low  [$];
+    int traffic_high [$];
+
+    // Bursts until a reset stops them
+    task traffic();
+      feed(feed_list.size(), REFUSE_RESET);
+      feed_list.delete();
+      feed_policy_list.delete();
+    endtask
+
+    // Host that waits for bit 16
+    bit writer_stop = 0;
+
+    task host_writer();
+      logic [31:0] status;
+      bit          ok;
+
+      writer_stop = 0;
+      while (!writer_stop) begin
+        read_fifo_stat(status, ok);
+        if (!ok)
+          break;
+        if (!status[16] && status[6:0] != 7'd0 && !writer_stop) begin
+          queue_entries(4);
+          feed(4, REFUSE_RESET);
+          feed_list.delete();
+          feed_policy_list.delete();
+          if (feed_stopped)
+            break;
+        end
+      end
+    endtask
+
+    task queue_entries(input int count);
+      for (int i = 0; i < count; i++)
+        queue_feed(next_pick());
+    endtask
+
+    // Entries a fabric reset met
+    int traffic_entries = 0;
+
+    function void open_since(real asserted, real limit);
+      uncertain.delete();
+      traffic_entries = fed_id.size();
+      foreach (fed_id[i]) begin
+        int id = fed_id[i];
+        if (id >= 0 && fed_accepted[i] && (scoreboard.seen[id] == 0 || scoreboard.arrival_time[id] > asserted)) begin
+          scoreboard.set_range(id, 0, 1);
+          scoreboard.set_deadline(id, limit);
+          uncertain.push_back(id);
+        end
+      end
+    endfunction
+
+    // The traffic goes on until one of its beats is refused, so an entry it
+    // wrote after a refusal came after the clear and must leave. The others
+    // may not leave after the compute reset.
+    function void close_traffic(real asserted);
+      bit refused = 0;
+      foreach (fed_id[i]) begin
+        int id = fed_id[i];
+        if (!fed_accepted[i])
+          refused |= fed_time[i] > asserted;
+        else if (!refused && id >= 0 && scoreboard.seen[id] < scoreboard.max_count[id]) begin
+          scoreboard.set_range(id, 0, scoreboard.max_count[id]);
+          if (scoreboard.deadline[id] > asserted)
+            scoreboard.set_deadline(id, asserted);
+        end
+      end
+    endfunction
+
+    function void set_uncertain_deadline(real limit);
+      foreach (uncertain[i])
+        scoreboard.set_deadline(uncertain[i], limit);
+    endfunction
+
+    function int uncertain_left();
+      int count = 0;
+      foreach (uncertain[i])
+        count += int'(scoreboard.seen[uncertain[i]] > 0);
+      return count;
+    endfunction
+
+    // Entries written after a moment
+    function void count_after(real moment, output int written, output int left);
+      written = 0;
+      left    = 0;
+      for (int i = 0; i < traffic_entries; i++)
+        if (fed_id[i] >= 0 && fed_accepted[i] && fed_time[i] > moment) begin
+          written++;
+          left += int'(scoreboard.seen[fed_id[i]] > 0);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Transfers around the clear
+    // ------------------------------------------------------------------------
+
+    // Each transfer follows a FIFO_STAT poll, and its expected response
+    // comes from the polls on either side of it: OKAY after a poll that read
+    // bit 16 clear, ERROR before one that read it set, either between. The
+    // first transfer, posted at the release, counts as after a set bit.
+    int          access_kind   [$];
+    int          access_first  [$];
+    int          access_second [$];
+    int          access_poll   [$];
+    logic [31:0] access_value  [$];
+    logic [31:0] access_mask   [$];
+    logic [63:0] access_word   [$];
+    int          access_target [$];
+    int          stream_polls  [$];
+    int          trailing_poll;
+    int          access_turn = 0;
+
+    // Bound of the fall of bit 16
+    localparam int  DENSE_POLLS = 12;
+    localparam real DENSE_LEAD  = 160.0;
+
+    real stream_reference = 1.0e18;
+    real stream_bound     = 0.0;
+    int  stream_next_kind = -1;
+    bit  stream_held      = 0;
+
+    function void post_access(int kind, int poll);
+      int          first  = -1;
+      int          second = -1;
+      logic [31:0] value  = 32'h0;
+      logic [31:0] mask   = 32'hFFFF_FFFF;
+      logic [63:0] word   = 64'h0;
+      int          target = -1;
+      int          c;
+      int          r;
+
+      case (kind)
+        ACCESS_FIFO: begin
+          target = next_pick();
+          first  = master.post(ADDR_FIFO, 1'b1, case_obs[target][31:0]);
+          second = master.post(ADDR_FIFO | 14'h4, 1'b1, case_obs[target][63:32]);
+        end
+        ACCESS_CONTROL: begin
+          first = master.post(ADDR_CTRL, 1'b0, 32'h0);
+          value = {31'h0, run_expected};
+        end
+        ACCESS_TABLE_READ: begin
+          target = spare_landmarks[8 + random_below(8)];
+          if (target == avoid_landmark)
+            target = spare_landmarks[8 + (random_below(7) + 1 + target) % 8];
+          word   = landmark_shadow[target];
+          first  = master.post(landmark_address(target), 1'b0, 32'h0);
+          second = master.post(landmark_address(target) | 14'h4, 1'b0, 32'h0);
+        end
+        ACCESS_ID: begin
+          first = master.post(ADDR_ID, 1'b0, 32'h0);
+          value = ID_VALUE;
+        end
+        ACCESS_STATUS: begin
+          first = master.post(ADDR_FIFO_STAT, 1'b0, 32'h0);
+        end
+        ACCESS_RUN_WRITE: begin
+          value = {31'h0, !run_expected};
+          first = master.post(ADDR_CTRL, 1'b1, value);
+        end
+        ACCESS_CAMERA: begin
+          c     = random_below(4);
+          r     = random_below(6);
+          first = master.post(camera_address(c, r), 1'b0, 32'h0);
+          value = camera_shadow[6 * c + r] & CAMERA_MASK[r];
+          mask  = CAMERA_MASK[r];
+        end
+        default: begin
+          target = spare_landmarks[random_below(8)];
+          if (target == avoid_landmark)
+            target = spare_landmarks[(random_below(7) + 1 + target) % 8];
+          word   = random_word();
+          first  = master.post(landmark_address(target), 1'b1, word[31:0]);
+          second = master.post(landmark_address(target) | 14'h4, 1'b1, word[63:32]);
+        end
+      endcase
+      access_kind.push_back(kind);
+      access_first.push_back(first);
+      access_second.push_back(second);
+      access_poll.push_back(poll);
+      access_value.push_back(value);
+      access_mask.push_back(mask);
+      access_word.push_back(word);
+      access_target.push_back(target);
+    endfunction
+
+    // Transfers until bit 16 has fallen
+    task access_stream(input int first_kind);
+      int after_fall = -1;
+      int rounds     = 0;
+      bit dense_done = 0;
+
+      access_kind.delete();
+      access_first.delete();
+      access_second.delete();
+      access_poll.delete();
+      access_value.delete();
+      access_mask.delete();
+      access_word.delete();
+      access_target.delete();
+      stream_polls.delete();
+      if (first_kind >= 0) begin
+        post_access(first_kind, -1);
+        if (first_kind == ACCESS_FIFO) begin
+          master.wait_tag(access_second[0]);
+          void'(register_entry(access_target[0], access_first[0], access_second[0], POLICY_NORMAL, REFUSE_RESET));
+        end
+      end
+
+      while (after_fall < ACCESS_KINDS && rounds < 150) begin
+        int poll;
+        int kind;
+        int last;
+
+        if (after_fall < 0 && !dense_done && $realtime > stream_reference + stream_bound - DENSE_LEAD) begin
+          for (int i = 0; i < DENSE_POLLS; i++) begin
+            poll = master.post(ADDR_FIFO_STAT, 1'b0, 32'h0);
+            stream_polls.push_back(poll);
+          end
+          master.wait_tag(poll);
+          dense_done = 1;
+          if (master.status(poll) == OKAY && !master.data(poll)[16])
+            after_fall = 0;
+        end
+
+        poll = master.post(ADDR_FIFO_STAT, 1'b0, 32'h0);
+        kind = (after_fall == 0) ? ACCESS_FIFO : access_turn % ACCESS_KINDS;
+        if (stream_held)
+          kind = ACCESS_ID;
+        else if (stream_next_kind >= 0) begin
+          kind             = stream_next_kind;
+          stream_next_kind = -1;
+        end
+        access_turn++;
+        stream_polls.push_back(poll);
+        post_access(kind, poll);
+        last = (access_second[access_second.size() - 1] >= 0) ? access_second[access_second.size() - 1]
+                                                               : access_first[access_first.size() - 1];
+        master.wait_tag(last);
+        if (kind == ACCESS_FIFO)
+          void'(register_entry(access_target[access_target.size() - 1], access_first[access_first.size() - 1],
+                               last, POLICY_NORMAL, REFUSE_RESET));
+        if (after_fall >= 0)
+          after_fall++;
+        else if (master.status(poll) == OKAY && !master.data(poll)[16])
+          after_fall = 0;
+        rounds++;
+      end
+      trailing_poll = master.post(ADDR_FIFO_STAT, 1'b0, 32'h0);
+      stream_polls.push_back(trailing_poll);
+      master.wait_tag(trailing_poll);
+    endtask
+
+    function int poll_state(int tag);
+      if (tag < 0)
+        return 1;
+      if (master.status(tag) != OKAY)
+        return -1;
+      return int'(master.data(tag)[16]);
+    endfunction
+
+    // Each rule reported once
+    bit status_space_failed    = 0;
+    bit status_overflow_failed = 0;
+
+    function void check_status_value(int tag, bit first, string what);
+      logic [31:0] status = master.data(tag);
+      if (master.status(tag) != OKAY)
+        return;
+      if (status[16] && status[6:0] != 7'd0 && !status_space_failed) begin
+        fail($sformatf("%s: FIFO_STAT 0x%08h shows %0d free bursts while bit 16 is set", what, status, status[6:0]));
+        status_space_failed = 1;
+      end
+      if (status[8] != overflow_expected && !status_overflow_failed) begin
+        fail($sformatf("%s: FIFO_STAT 0x%08h, overflow bit %0d expected", what, status, overflow_expected));
+        status_overflow_failed = 1;
+      end
+      if (first && !status[16])
+        fail($sformatf("%s: FIFO_STAT 0x%08h in the first cycle after the release, bit 16 clear", what, status));
+    endfunction
+
+    int  judged_transfers = 0;
+    int  stream_accepted  = 0;
+    real stream_fall      = -1.0;
+    real stream_last_set  = -1.0;
+
+    // A transfer that needs the compute side or the FIFO shows bit 16 at
+    // the edge where it was taken: refused while it is set, taken while it is
+    // clear. An ERROR is given two edges before the transfer ends, however
+    // long the transfer waited.
+    localparam int SHOWS_BIT   = 0;
+    localparam int SHOWS_BOTH  = 1;
+    localparam int SHOWS_SET   = 2;
+    localparam int SHOWS_CLEAR = 3;
+
+    real evidence_time [$];
+    bit  evidence_set  [$];
+
+    function void add_evidence(int tag, int shows);
+      logic [1:0] outcome;
+      if (tag < 0 || !master.done(tag))
+        return;
+      outcome = master.status(tag);
+      if (shows == SHOWS_BIT) begin
+        if (outcome == OKAY) begin
+          evidence_time.push_back(master.finish_time(tag) - fabric_running);
+          evidence_set.push_back(master.data(tag)[16]);
+        end
+      end else if (outcome == ERROR && shows != SHOWS_CLEAR) begin
+        evidence_time.push_back(master.finish_time(tag) - 2.0 * fabric_running);
+        evidence_set.push_back(1'b1);
+      end else if (outcome == OKAY && shows != SHOWS_SET) begin
+        evidence_time.push_back(master.finish_time(tag) - real'(master.waits(tag) + 1) * fabric_running);
+        evidence_set.push_back(1'b0);
+      end
+    endfunction
+
+    function void gather_evidence();
+      evidence_time.delete();
+      evidence_set.delete();
+      foreach (stream_polls[i])
+        add_evidence(stream_polls[i], SHOWS_BIT);
+      foreach (access_kind[i])
+        case (access_kind[i])
+          ACCESS_FIFO: begin
+            add_evidence(access_first[i], SHOWS_BOTH);
+            add_evidence(access_second[i], SHOWS_CLEAR);
+          end
+          ACCESS_CONTROL, ACCESS_CAMERA, ACCESS_RUN_WRITE: add_evidence(access_first[i], SHOWS_BOTH);
+          ACCESS_TABLE_READ:             add_evidence(access_first[i], SHOWS_BOTH);
+          ACCESS_TABLE_WRITE: begin
+            add_evidence(access_first[i], SHOWS_SET);
+            add_evidence(access_second[i], SHOWS_BOTH);
+          end
+          ACCESS_STATUS:                 add_evidence(access_first[i], SHOWS_BIT);
+          default: ;
+        endcase
+      foreach (traffic_low[i]) begin
+        add_evidence(traffic_low[i], SHOWS_BOTH);
+        add_evidence(traffic_high[i], SHOWS_CLEAR);
+      end
+    endfunction
+
+    // Responses, and the fall of bit 16 against its bound
+    function void judge_stream(string what, real released, real reference, real bound, real evidence_from,
+                               real hold_end, real blind_until, string reference_text);
+      real last_set    = -1.0;
+      real first_clear = -1.0;
+      bit  set_again   = 0;
+
+      judged_transfers       = 0;
+      stream_accepted        = 0;
+      stream_fall            = -1.0;
+      stream_last_set        = -1.0;
+      status_space_failed    = 0;
+      status_overflow_failed = 0;
+
+      foreach (stream_polls[i]) begin
+        check_response(stream_polls[i], EXPECT_OKAY, SIDE_FABRIC, {what, ": FIFO_STAT poll"});
+        check_status_value(stream_polls[i], 0, what);
+        judged_transfers++;
+      end
+
+      gather_evidence();
+      foreach (evidence_time[i])
+        if (evidence_time[i] >= evidence_from && !evidence_set[i] && evidence_time[i] >= blind_until) begin
+          if (evidence_time[i] < hold_end)
+            fail($sformatf("%s: FIFO_STAT bit 16 clear %0.1f ns before the stopped clock ran again", what,
+                           hold_end - evidence_time[i]));
+          if (first_clear < 0.0 || evidence_time[i] < first_clear)
+            first_clear = evidence_time[i];
+        end
+      foreach (evidence_time[i])
+        if (evidence_time[i] >= evidence_from && evidence_set[i]) begin
+          if (first_clear >= 0.0 && evidence_time[i] > first_clear) begin
+            if (!set_again)
+              fail($sformatf("%s: FIFO_STAT bit 16 set again %0.1f ns after %s, having fallen by %0.1f ns",
+                             what, evidence_time[i] - reference, reference_text, first_clear - reference));
+            set_again = 1;
+          end else if (evidence_time[i] > last_set)
+            last_set = evidence_time[i];
+        end
+
+      if (first_clear < 0.0)
+        fail($sformatf("%s: FIFO_STAT bit 16 never fell, still set %0.1f ns after %s", what,
+                       last_set - reference, reference_text));
+      else begin
+        stream_fall     = first_clear - reference;
+        stream_last_set = (last_set >= 0.0) ? last_set - reference : -1.0;
+        if (last_set > reference + bound)
+          fail($sformatf("%s: FIFO_STAT bit 16 still set %0.1f ns after %s, bound %0.1f ns", what,
+                         last_set - reference, reference_text, bound));
+        else if (first_clear > reference + bound + fabric_running)
+          fail($sformatf("%s: bound not judged, bit 16 seen set %0.1f ns and clear %0.1f ns after %s, bound %0.1f ns",
+                         what, stream_last_set, stream_fall, reference_text, bound));
+      end
+
+      foreach (access_kind[i]) begin
+        int    kind   = access_kind[i];
+        int    first  = access_first[i];
+        int    second = access_second[i];
+        int    state_before = poll_state(access_poll[i]);
+        int    state_after  = poll_state((i + 1 < access_kind.size()) ? access_poll[i + 1] : trailing_poll);
+        int    expected = (access_poll[i] < 0 || state_after == 1) ? EXPECT_ERROR :
+                          (state_before == 0) ? EXPECT_OKAY : EXPECT_EITHER;
+        string label  = $sformatf("%s: %s%s", what, access_text(kind),
+                                  either_text(access_poll[i] < 0, " in the first cycle after the release", ""));
+
+        judged_transfers++;
+        if (access_poll[i] < 0 && master.request_time[first % master.SLOTS] > released + fabric_running + master.skew + 0.5)
+          fail($sformatf("%s: not in the first cycle, address phase %0.1f ns after the release", label,
+                         master.request_time[first % master.SLOTS] - released));
+        case (kind)
+          ACCESS_ID: begin
+            check_response(first, EXPECT_OKAY, SIDE_FABRIC, label);
+            if (master.status(first) == OKAY && master.data(first) != ID_VALUE)
+              fail($sformatf("%s: read 0x%08h", label, master.data(first)));
+          end
+          ACCESS_STATUS: begin
+            check_response(first, EXPECT_OKAY, SIDE_FABRIC, label);
+            check_status_value(first, access_poll[i] < 0, label);
+          end
+          ACCESS_FIFO: begin
+            bit accepted;
+            check_response(first, expected, SIDE_FABRIC, {label, " low beat"});
+            check_response(second, (master.status(first) == OKAY) ? EXPECT_OKAY : EXPECT_ERROR, SIDE_FABRIC,
+                           {label, " high beat"});
+            accepted = master.status(first) == OKAY && master.status(second) == OKAY;
+            stream_accepted += int'(accepted);
+          end
+          ACCESS_RUN_WRITE: begin
+            check_response(first, expected, SIDE_COMPUTE, label);
+            if (master.status(first) == OKAY)
+              run_expected = access_value[i][0];
+          end
+          ACCESS_CONTROL, ACCESS_CAMERA: begin
+            if (kind == ACCESS_CONTROL)
+              access_value[i] = {31'h0, run_expected};
+            check_response(first, expected, SIDE_COMPUTE, label);
+            if (master.status(first) == OKAY && ((master.data(first) ^ access_value[i]) & access_mask[i]) != 0)
+              fail($sformatf("%s: read 0x%08h, expected 0x%08h under mask 0x%08h", label, master.data(first),
+                             access_value[i], access_mask[i]));
+          end
+          ACCESS_TABLE_READ: begin
+            check_response(first, expected, SIDE_COMPUTE, {label, " low half"});
+            if (master.status(first) == OKAY) begin
+              check_response(second, EXPECT_OKAY, SIDE_FABRIC, {label, " high half"});
+              if (master.status(second) == OKAY && {master.data(second), master.data(first)} != access_word[i])
+                fail($sformatf("%s: landmark %0d read %08h%08h, expected %016h", label, access_target[i],
+                               master.data(second), master.data(first), access_word[i]));
+            end else
+              check_response(second, EXPECT_EITHER, SIDE_ANY, {label, " high half"});
+          end
+          default: begin
+            check_response(first, (expected == EXPECT_OKAY) ? EXPECT_OKAY : EXPECT_EITHER, SIDE_FABRIC, {label, " low half"});
+            check_response(second, expected, SIDE_COMPUTE, {label, " high half"});
+            if (master.status(second) == OKAY && master.status(first) == OKAY)
+              landmark_shadow[access_target[i]] = access_word[i];
+            else if (master.status(second) == OKAY) begin
+              landmark_shadow[access_target[i]][63:32] = access_word[i][63:32];
+              landmark_known[access_target[i]] = 0;
+            end
+          end
+        endcase
+      end
+    endfunction
+
+    // A high half taken after a refused low half leaves a low half that the
+    // bench cannot know, so the landmark is read again.
+    bit landmark_known [512];
+
+    task learn_spare_landmarks(input string what);
+      foreach (spare_landmarks[i]) begin
+        int          l = spare_landmarks[i];
+        logic [31:0] low;
+        logic [31:0] high;
+        if (!landmark_known[l]) begin
+          read_register(landmark_address(l), SIDE_COMPUTE, {what, ": landmark low half"}, low);
+          read_register(landmark_address(l) | 14'h4, SIDE_FABRIC, {what, ": landmark high half"}, high);
+          if (high != landmark_shadow[l][63:32])
+            fail($sformatf("%s: landmark %0d high half 0x%08h, written 0x%08h", what, l, high, landmark_shadow[l][63:32]));
+          landmark_shadow[l] = {high, low};
+          landmark_known[l]  = 1;
+        end
+      end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // After the clear
+    // ------------------------------------------------------------------------
+
+    int spare_keyframe = -1;
+
+    // Read-back, new entries, deadline
+    task after_clear(input string what, input real deadline, input int entries, input bit registers);
+      int c = random_below(4);
+      int r = random_below(6);
+
+      check_read(ADDR_CTRL, {31'h0, run_expected}, 32'hFFFF_FFFF, SIDE_COMPUTE, {what, ": CTRL.run after the clear"});
+      check_read(camera_address(c, r), camera_shadow[6 * c + r], CAMERA_MASK[r], SIDE_COMPUTE,
+                 {what, ": camera register after the clear"});
+      learn_spare_landmarks(what);
+      if (registers) begin
+        int          l = spare_landmarks[random_below(8)];
+        logic [63:0] word = random_word();
+        write_register(ADDR_CTRL, 32'h0, EXPECT_OKAY, SIDE_COMPUTE, {what, ": CTRL write of 0"});
+        check_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, SIDE_COMPUTE, {what, ": CTRL after a write of 0"});
+        write_register(ADDR_CTRL, 32'h1, EXPECT_OKAY, SIDE_COMPUTE, {what, ": CTRL write of 1"});
+        run_expected = 1;
+        check_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, SIDE_COMPUTE, {what, ": CTRL after a write of 1"});
+        for (int i = 0; i < 6; i++)
+          void'(post_checked(camera_address(3, i), 1'b1, camera_shadow[18 + i], 32'h0, EXPECT_OKAY, SIDE_COMPUTE,
+                             {what, ": camera 3 write"}));
+        for (int i = 0; i < 6; i++)
+          void'(post_checked(camera_address(3, i), 1'b0, camera_shadow[18 + i], CAMERA_MASK[i], EXPECT_OKAY,
+                             SIDE_COMPUTE, $sformatf("%s: camera 3 register %0d read", what, i)));
+        post_word(landmark_address(l), word, {what, ": landmark write"});
+        post_word_check(landmark_address(l), word, {what, ": landmark read"});
+        landmark_shadow[l] = word;
+        for (int w = 0; w < 4; w++)
+          post_word_check(pose_address(spare_keyframe, w), pose_shadow[4 * spare_keyframe + w],
+                          $sformatf("%s: keyframe %0d word %0d", what, spare_keyframe, w));
+        finish_posted();
+      end
+      if (!run_expected) begin
+        set_run(1);
+        run_expected = 1;
+      end
+
+      queue_entries(entries);
+      feed(entries);
+      wait_results(600, what);
+      while ($realtime < deadline)
+        wait_core(8);
+      check_fifo_empty(what);
+      check_obs_done(what);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Case bookkeeping
+    // ------------------------------------------------------------------------
+
+    string case_title = "";
+    string case_failure = "";
+    int    case_printed = 0;
+    int    case_failures_before;
+    int    case_late_before;
+    int    case_discarded_before;
+    int    case_repeated_before;
+    int    case_unknown_before;
+    int    case_hangs_before;
+    int    case_first_id;
+    int    cases_passed = 0;
+    int    cases_failed = 0;
+
+    function void begin_case(string title);
+      case_title            = title;
+      case_failure          = "";
+      case_printed          = 0;
+      master.case_failure     = "";
+      monitor.case_failure    = "";
+      scoreboard.case_failure = "";
+      case_failures_before  = total_failures();
+      case_late_before      = scoreboard.late_results;
+      case_discarded_before = scoreboard.discarded_results;
+      case_repeated_before  = scoreboard.repeated_results;
+      case_unknown_before   = scoreboard.unknown_results;
+      case_hangs_before     = hangs;
+      case_first_id         = scoreboard.entries;
+      slowest_core          = core_running;
+      stream_reference      = 1.0e18;
+      stream_bound          = clear_bound();
+      stream_next_kind      = -1;
+      stream_held           = 0;
+      traffic_low.delete();
+      traffic_high.delete();
+      uncertain.delete();
+      forget_fed();
+    endfunction
+
+    function string case_first_failure();
+      if (case_failure != "")
+        return case_failure;
+      if (scoreboard.case_failure != "")
+        return {"scoreboard: ", scoreboard.case_failure};
+      if (master.case_failure != "")
+        return {"ahb: ", master.case_failure};
+      return {"result link: ", monitor.case_failure};
+    endfunction
+
+    task end_case(input string clocks, input string checked);
+      int lost = 0;
+      int failed;
+
+      for (int id = case_first_id; id < scoreboard.entries; id++)
+        if (scoreboard.seen[id] < scoreboard.min_count[id]) begin
+          lost++;
+          scoreboard.set_range(id, scoreboard.seen[id], scoreboard.max_count[id]);
+        end
+      if (lost > 0)
+        fail($sformatf("%s: %0d observations written after the clear never left", case_title, lost));
+
+      failed = total_failures() - case_failures_before;
+      if (failed == 0) begin
+        cases_passed++;
+        $display("case %s [%s]: %s: PASS", case_title, clocks, checked);
+      end else begin
+        cases_failed++;
+        $display("case %s [%s]: %s: FAIL, %0d failures (stale %0d, repeated %0d, unknown %0d, lost %0d, hangs %0d), first: %s",
+                 case_title, clocks, checked, failed,
+                 scoreboard.late_results - case_late_before + scoreboard.discarded_results - case_discarded_before,
+                 scoreboard.repeated_results - case_repeated_before, scoreboard.unknown_results - case_unknown_before,
+                 lost, hangs - case_hangs_before, case_first_failure());
+        restore_state();
+      end
+    endtask
+
+    // Known state after a failed case
+    task restore_state();
+      real asserted;
+      real released;
+      if (core_stopped || core_running != core_period) begin
+        stop_core();
+        start_core(core_period, 0.0);
+      end
+      if (fabric_stopped || fabric_running != FABRIC_PERIOD) begin
+        stop_fabric();
+        start_fabric(FABRIC_PERIOD, 0.0);
+      end
+      monitor.ready_mode = READY_HIGH;
+      fork
+        fabric_reset_min(10, asserted, released);
+        core_reset_min(2.0 * RESET_NS, asserted, released);
+      join
+      wait_fabric(40);
+      scoreboard.close_pending($realtime);
+      for (int id = case_first_id; id < scoreboard.entries; id++)
+        scoreboard.set_range(id, scoreboard.seen[id], scoreboard.seen[id]);
+      overflow_expected = 0;
+      run_expected      = 0;
+      wait_compute_ready("restore after a failed case");
+      feed_list.delete();
+      feed_policy_list.delete();
+      learn_all_spare_landmarks();
+      set_run(1);
+      run_expected = 1;
+    endtask
+
+    function void learn_all_spare_landmarks();
+      foreach (spare_landmarks[i])
+        landmark_known[spare_landmarks[i]] = 0;
+    endfunction
+
+    function string bound_text(real bound);
+      if (stream_last_set < 0.0)
+        return $sformatf("bit 16 read clear from %0.1f ns on (bound %0.1f ns)", stream_fall, bound);
+      return $sformatf("bit 16 read set %0.1f ns and clear %0.1f ns after it (bound %0.1f ns)", stream_last_set,
+                       stream_fall, bound);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Cases with a stopped or slow clock
+    // ------------------------------------------------------------------------
+
+    // At 200 ns the lanes read a lone entry long before the next clk_fabric
+    // edge, so it must be complete in the macro when its pointer crosses.
+    task case_slow_fabric_entries();
+      string what = "entries one at a time, slow clk_fabric";
+
+      begin_case(what);
+      monitor.ready_mode = READY_HIGH;
+      stop_fabric();
+      start_fabric(SLOW_FABRIC_PERIOD, random_ns(20.0));
+      for (int i = 0; i < 4; i++) begin
+        queue_entries(1);
+        feed(1);
+        wait_results(200, what);
+      end
+      stop_fabric();
+      start_fabric(FABRIC_PERIOD, random_ns(20.0));
+      check_fifo_empty(what);
+      end_case("clk_fabric at 200 ns, clk_core 7.5 ns", "4 entries into an empty FIFO, each result once and in time");
+    endtask
+
+    // clk_core stopped or slow across a fabric reset
+    task case_core_clock_fabric_reset(input bit slow, input int number);
+      string what = $sformatf("%s clk_core, fabric reset %0d", either_text(slow, "slow", "stopped"), number);
+      real   stop_edge;
+      real   asserted;
+      real   released;
+      real   restart = 0.0;
+      real   reference;
+      real   deadline;
+      int    written;
+      int    left;
+
+      begin_case(what);
+      monitor.ready_mode = READY_HIGH;
+      queue_entries(32);
+      fork
+        traffic();
+        begin
+          wait_fabric(10 + random_below(16));
+          stop_core();
+          stop_edge = core_last_edge;
+          if (slow)
+            start_core(SLOW_CORE_PERIOD[number % 2], random_ns(20.0));
+          wait_fabric(3 + random_below(10));
+          #(1.0 + random_ns(17.0));
+
+          // At 160 ns the reset starts just after an edge of clk_core and
+          // ends before the next one, so that no edge samples it.
+          if (slow && number % 2 == 1) begin
+            @(posedge clk_core);
+            #2.0;
+          end
+          fabric_reset_min(5, asserted, released);
+        end
+      join
+      open_since(asserted, 1.0e18);
+
+      fork
+        begin
+          if (slow) begin
+            wait_fabric(2 + random_below(10));
+            stop_core();
+          end else
+            wait_fabric(4 + random_below(16));
+          start_core(core_period, random_ns(7.5));
+          restart          = $realtime;
+          reference        = (restart > released) ? restart : released;
+          stream_reference = reference;
+          deadline         = reference + 3.0 * FABRIC_PERIOD + real'(DRAIN_CYCLES) * core_period;
+          set_uncertain_deadline(deadline);
+        end
+        access_stream(number % ACCESS_KINDS);
+      join
+      overflow_expected = 0;
+      judge_stream(what, released, reference, clear_bound(), released, slow ? released : restart, released,
+                   "clk_core at its period");
+
+      after_clear(what, deadline, 8, 1);
+      count_after(stop_edge, written, left);
+      if (!slow && left > 1)
+        fail($sformatf("%s: %0d of %0d entries written while clk_core was stopped left, at most 1 may", what,
+                       left, written));
+      check_prefix(what);
+      end_case($sformatf("clk_core %s from %0.1f ns before the reset for %0.1f ns, clk_fabric 20 ns",
+                         either_text(slow, $sformatf("at %0.0f ns", SLOW_CORE_PERIOD[number % 2]), "stopped"),
+                         asserted - stop_edge, restart - stop_edge),
+               $sformatf("%0d of %0d entries the reset met left in FIFO order, %0d of %0d written %s left, %s, %0d transfers judged, CTRL.run kept, registers and tables read back, %0d new entries once",
+                         uncertain_left(), uncertain.size(), left, written, either_text(slow, "while slow", "while stopped (at most 1)"),
+                         bound_text(clear_bound()), judged_transfers, 8 + stream_accepted));
+    endtask
+
+    // clk_fabric stopped or slow across a compute reset
+    task case_fabric_clock_core_reset(input bit slow, input int number);
+      string what = $sformatf("%s clk_fabric, compute reset %0d", either_text(slow, "slow", "stopped"), number);
+      real   stop_edge;
+      real   asserted;
+      real   released;
+      real   restart;
+      real   reference;
+
+      begin_case(what);
+      monitor.ready_mode = READY_HIGH;
+      queue_entries(32);
+      fork
+        traffic();
+        begin
+          wait_fabric(10 + random_below(16));
+          stop_fabric();
+          stop_edge = fabric_last_edge;
+          if (slow) begin
+            start_fabric(SLOW_FABRIC_PERIOD, random_ns(20.0));
+            wait_fabric(1 + random_below(2));
+          end
+          #(1.0 + random_ns(30.0));
+          core_reset_min(RESET_NS + random_ns(40.0), asserted, released);
+          run_expected = 0;
+          if (slow) begin
+            wait_fabric(1 + random_below(3));
+            stop_fabric();
+          end else
+            #(20.0 + random_ns(180.0));
+          start_fabric(FABRIC_PERIOD, random_ns(20.0));
+          restart = $realtime;
+        end
+      join
+      close_traffic(asserted);
+
+      reference        = (restart > released) ? restart : released;
+      stream_reference = reference;
+      access_stream(-1);
+      judge_stream(what, released, reference, clear_bound(), restart, restart, restart + 4.0 * FABRIC_PERIOD,
+                   "clk_fabric at its period");
+      after_clear(what, 0.0, 8, 1);
+      end_case($sformatf("clk_fabric %s from %0.1f ns before the reset for %0.1f ns, clk_core 7.5 ns",
+                         either_text(slow, "at 200 ns", "stopped"), asserted - stop_edge, restart - stop_edge),
+               $sformatf("no entry written before the reset leaves after it, %s, %0d transfers judged, CTRL.run and OBS_DONE cleared, registers and tables read back, %0d new entries once",
+                         bound_text(clear_bound()), judged_transfers, 8 + stream_accepted));
+    endtask
+
+    // A second reset meets each phase of the first one's clear sequence. A
+    // further sequence may follow the current one, so the bound is that of
+    // two.
+    task case_reset_in_sequence(input int first, input int second, input int edges);
+      string what = $sformatf("%s reset, %s reset %0d edges after its release", domain_text(first),
+                              domain_text(second), edges);
+      real   asserted;
+      real   released;
+      real   second_asserted;
+      real   second_released;
+      real   restart = 0.0;
+      real   reference;
+      real   deadline = 0.0;
+      bit    core_reset = (first == DOMAIN_CORE) || (second == DOMAIN_CORE);
+      int    writer_first;
+      int    first_group [$];
+      int    second_group [$];
+      int    between = 0;
+      int    first_left;
+      int    second_left;
+
+      begin_case(what);
+      monitor.ready_mode = READY_HIGH;
+      queue_entries(6);
+      feed(6);
+      wait_fabric(random_below(4));
+      #(1.0 + random_ns(17.0));
+      if (first == DOMAIN_FABRIC) begin
+        fabric_reset_min(5, asserted, released);
+        open_since(asserted, 1.0e18);
+      end else begin
+        core_reset_min(RESET_NS, asserted, released);
+        run_expected = 0;
+      end
+      first_group = uncertain;
+
+      writer_first = fed_id.size();
+      fork
+        host_writer();
+        begin
+          repeat (edges)
+            @(posedge clk_fabric);
+          #(1.0 + random_ns(17.0));
+          writer_stop = 1;
+          if (second == DOMAIN_FABRIC) begin
+            stop_core();
+            fabric_reset_min(5, second_asserted, second_released);
+          end else begin
+            stop_fabric();
+            #(random_ns(10.0));
+            core_reset_min(RESET_NS + random_ns(20.0), second_asserted, second_released);
+            run_expected = 0;
+            #(5.0 + random_ns(55.0));
+            start_fabric(FABRIC_PERIOD, random_ns(20.0));
+            restart          = $realtime;
+            stream_reference = restart;
+
+            // The fabric side sees the compute side's flag up to three
+            // edges after the restart, and may answer as if no clear were
+            // wanted until then.
+            wait_fabric(3);
+          end
+        end
+      join
+      stream_bound = 2.0 * clear_bound();
+      if (second == DOMAIN_FABRIC) begin
+        for (int i = writer_first; i < fed_id.size(); i++)
+          if (fed_id[i] >= 0 && fed_accepted[i]) begin
+            between++;
+            if (scoreboard.seen[fed_id[i]] == 0 || scoreboard.arrival_time[fed_id[i]] > second_asserted) begin
+              scoreboard.set_range(fed_id[i], 0, 1);
+              second_group.push_back(fed_id[i]);
+            end
+          end
+        fork
+          begin
+            wait_fabric(random_below(8));
+            start_core(core_period, random_ns(7.5));
+            restart          = $realtime;
+            stream_reference = (restart > second_released) ? restart : second_released;
+            deadline         = stream_reference + 3.0 * FABRIC_PERIOD + real'(DRAIN_CYCLES) * core_period;
+            foreach (second_group[i])
+              scoreboard.set_deadline(second_group[i], deadline);
+            if (!core_reset)
+              foreach (first_group[i])
+                scoreboard.set_deadline(first_group[i], deadline);
+          end
+          access_stream(edges % ACCESS_KINDS);
+        join
+      end else begin
+        for (int i = writer_first; i < fed_id.size(); i++)
+          between += int'(fed_id[i] >= 0 && fed_accepted[i]);
+        close_traffic(second_asserted);
+        access_stream(-1);
+      end
+      overflow_expected = overflow_expected && !(first == DOMAIN_FABRIC || second == DOMAIN_FABRIC);
+      reference = (restart > second_released) ? restart : second_released;
+      if (second == DOMAIN_FABRIC)
+        judge_stream(what, second_released, reference, 2.0 * clear_bound(), second_released, restart, second_released,
+                     "the later of the release and the restart");
+      else
+        judge_stream(what, second_released, reference, 2.0 * clear_bound(), restart, restart,
+                     restart + 4.0 * FABRIC_PERIOD, "the later of the release and the restart");
+      after_clear(what, deadline, 4, 0);
+
+      uncertain   = first_group;
+      first_left  = uncertain_left();
+      if (!core_reset)
+        check_prefix({what, ", first reset"});
+      uncertain   = second_group;
+      second_left = uncertain_left();
+      if (second == DOMAIN_FABRIC)
+        check_prefix({what, ", second reset"});
+      end_case($sformatf("%s stopped across the second reset for %0.1f ns, both at their periods otherwise",
+                         either_text(second == DOMAIN_FABRIC, "clk_core", "clk_fabric"), restart - second_asserted),
+               $sformatf("%s, %0d entries written between the resets and %s, %s, %0d transfers judged, %0d new entries once",
+                         either_text(core_reset, "no entry written before a compute reset leaves after it",
+                                     $sformatf("%0d of %0d entries the first reset met left in FIFO order", first_left,
+                                               first_group.size())), between,
+                         either_text(second == DOMAIN_FABRIC, $sformatf("%0d of %0d left in FIFO order", second_left,
+                                                                         second_group.size()), "none left"),
+                         bound_text(2.0 * clear_bound()), judged_transfers, 4 + stream_accepted));
+    endtask
+
+    // Table read cut with clk_core stopped
+    int bank_picks [$];
+    int bank_cursor = 0;
+
+    task case_table_read_in_reset(input int step);
+      string what = $sformatf("table read waiting for u_pose0, fabric reset, step %0d", step);
+      int    read_tag;
+      int    word = step % 4;
+      real   asserted;
+      real   released;
+      real   restart = 0.0;
+      real   reference;
+      real   deadline;
+      real   stop_after;
+      string outcome;
+      int    first_compute = -1;
+
+      // Where the first compute-side transfer is a CTRL write just after the
+      // restart, only ID reads follow the polls until then.
+      int    first_kinds [4] = '{ACCESS_ID, ACCESS_TABLE_READ, ACCESS_ID, ACCESS_CONTROL};
+
+      begin_case(what);
+      monitor.ready_mode = READY_HIGH;
+      for (int i = 0; i < 12; i++) begin
+        queue_feed(bank_picks[bank_cursor % bank_picks.size()]);
+        bank_cursor++;
+      end
+      fork
+        traffic();
+        begin
+          wait_fabric(14 + random_below(6));
+          read_tag = master.post(pose_address(spare_keyframe, word), 1'b0, 32'h0);
+          master.wait_started(read_tag);
+          #(20.0 + 12.0 * real'(step) + random_ns(4.0));
+          stop_after = $realtime - master.request_time[read_tag % master.SLOTS];
+          stop_core();
+          wait_fabric(1 + random_below(3));
+          #(1.0 + random_ns(17.0));
+          fabric_reset_min(5, asserted, released);
+        end
+      join
+      open_since(asserted, 1.0e18);
+      stream_held = step % 2 == 0;
+
+      fork
+        begin
+          wait_fabric(3 + random_below(12));
+          start_core(core_period, random_ns(7.5));
+          restart          = $realtime;
+          reference        = (restart > released) ? restart : released;
+          stream_reference = reference;
+          deadline         = reference + 3.0 * FABRIC_PERIOD + real'(DRAIN_CYCLES) * core_period;
+          set_uncertain_deadline(deadline);
+          if (step % 2 == 0) begin
+            stream_next_kind = ACCESS_RUN_WRITE;
+            stream_held      = 0;
+          end
+        end
+        access_stream(first_kinds[step % 4]);
+      join
+      overflow_expected = 0;
+
+      master.wait_tag(read_tag);
+      outcome = status_text(read_tag);
+      if (master.status(read_tag) == ERROR)
+        fail({what, ": table read answered ERROR before the reset"});
+      if (master.status(read_tag) == OKAY && master.data(read_tag) != pose_shadow[4 * spare_keyframe + word][31:0])
+        fail($sformatf("%s: table read answered 0x%08h, expected 0x%08h", what, master.data(read_tag),
+                       pose_shadow[4 * spare_keyframe + word][31:0]));
+
+      judge_stream(what, released, reference, clear_bound(), released, restart, released, "clk_core at its period");
+      foreach (access_kind[i])
+        if (first_compute < 0 && access_kind[i] != ACCESS_ID && access_kind[i] != ACCESS_STATUS)
+          first_compute = i;
+      after_clear(what, deadline, 4, 1);
+      check_prefix(what);
+      end_case($sformatf("clk_core stopped %0.1f ns after the read's address phase, started %0.1f ns after the release",
+                         stop_after, restart - released),
+               $sformatf("read %s, first compute transfer a %s answered %s, %0d transfers judged from the release with clk_core stopped, %s, CTRL.run written and read back, camera, landmark and keyframe words read back, %0d of %0d entries the reset met left in FIFO order, %0d new entries once",
+                         outcome, access_text(access_kind[first_compute]), status_text(access_first[first_compute]), judged_transfers, bound_text(clear_bound()), uncertain_left(), uncertain.size(),
+                         4 + stream_accepted));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Cases with both clocks running
+    // ------------------------------------------------------------------------
+
+    // First cycle after the release
+    task case_first_cycle(input int domain, input int kind);
+      string what = $sformatf("%s in the first cycle after a %s reset", access_text(kind), domain_text(domain));
+      real   asserted;
+      real   released;
+      real   deadline = 0.0;
+
+      begin_case(what);
+      monitor.ready_mode = READY_HIGH;
+      queue_entries(4);
+      feed(4);
+      wait_fabric(random_below(3));
+      #(1.0 + random_ns(17.0));
+      if (domain == DOMAIN_FABRIC) begin
+        fabric_reset_min(5, asserted, released);
+        overflow_expected = 0;
+      end else begin
+        core_reset_min(RESET_NS, asserted, released);
+        run_expected = 0;
+      end
+      if (domain == DOMAIN_FABRIC) begin
+        deadline = released + 3.0 * FABRIC_PERIOD + real'(DRAIN_CYCLES) * core_period;
+        open_since(asserted, deadline);
+      end
+      stream_reference = released;
+      access_stream(kind);
+      judge_stream(what, released, released, clear_bound(), released, released, released, "the release");
+      after_clear(what, deadline, 4, 0);
+      if (domain == DOMAIN_FABRIC)
+        check_prefix(what);
+      end_case("both clocks at their periods",
+               $sformatf("first transfer answered %s, %s, %0d transfers judged, %0d new entries once",
+                         status_text(access_first[0]), bound_text(clear_bound()), judged_transfers, 4 + stream_accepted));
+    endtask
+
+    // Two resets that overlap by less than four clk_fabric cycles may meet a
+    // sequence in progress, so they are held to two sequences.
+    task case_minimum_reset(input int number);
+      int    pattern = random_below(5);
+      string names [5] = '{"fabric reset alone", "compute reset alone", "both resets at once",
+                           "compute reset, then fabric reset", "fabric reset, then compute reset"};
+      string what = $sformatf("%s at the minimum length %0d", names[pattern], number);
+      real   fabric_asserted = 0.0;
+      real   fabric_released = 0.0;
+      real   core_asserted   = 0.0;
+      real   core_released   = 0.0;
+      real   offset          = random_ns(95.0);
+      real   later;
+      real   overlap         = 0.0;
+      real   bound;
+      real   deadline        = 0.0;
+      bit    target          = random_below(2) == 1;
+      bit    write_target    = 0;
+      int    traffic_count   = 4 + random_below(13);
+
+      begin_case(what);
+      stop_core();
+      start_core(core_period, random_ns(7.5));
+      monitor.ready_mode = random_below(2);
+      queue_entries(traffic_count);
+      fork
+        traffic();
+        begin
+          if (target) begin
+            void'(start_target(TARGET_HANDSHAKE, random_below(8)));
+            write_target = target_is_write;
+            if (write_target)
+              avoid_landmark = target_landmark;
+          end
+          wait_fabric(random_below(24));
+          #(random_ns(19.0));
+
+          case (pattern)
+            0: fabric_reset_min(5, fabric_asserted, fabric_released);
+            1: core_reset_min(RESET_NS, core_asserted, core_released);
+            2: fork
+                 fabric_reset_min(5, fabric_asserted, fabric_released);
+                 core_reset_min(RESET_NS, core_asserted, core_released);
+               join
+            3: fork
+                 core_reset_min(RESET_NS, core_asserted, core_released);
+                 begin
+                   #(offset);
+                   fabric_reset_min(5, fabric_asserted, fabric_released);
+                 end
+               join
+            default: fork
+                 fabric_reset_min(5, fabric_asserted, fabric_released);
+                 begin
+                   #(offset);
+                   core_reset_min(RESET_NS, core_asserted, core_released);
+                 end
+               join
+          endcase
+        end
+      join
+      monitor.ready_mode = READY_HIGH;
+      later = (fabric_released > core_released) ? fabric_released : core_released;
+      if (pattern >= 2)
+        overlap = ((fabric_released < core_released) ? fabric_released : core_released) -
+                  ((fabric_asserted > core_asserted) ? fabric_asserted : core_asserted);
+      bound = (pattern < 2 || overlap >= 4.0 * FABRIC_PERIOD) ? clear_bound() : 2.0 * clear_bound();
+      if (pattern != 1)
+        overflow_expected = 0;
+      if (pattern != 0)
+        run_expected = 0;
+
+      if (target)
+        master.wait_tag(target_tag);
+      if (pattern == 0) begin
+        deadline = later + 3.0 * FABRIC_PERIOD + real'(DRAIN_CYCLES) * core_period;
+        open_since(fabric_asserted, deadline);
+      end else
+        close_traffic(core_asserted);
+      if (target && !target_is_write && master.status(target_tag) == OKAY && master.data(target_tag) != target_value)
+        fail($sformatf("%s: register read answered 0x%08h, expected 0x%08h", what, master.data(target_tag), target_value));
+
+      stream_reference = later;
+      stream_bound     = bound;
+      access_stream(-1);
+      judge_stream(what, later, later, bound, later, later, later, "the later release");
+      if (write_target)
+        check_target_word(0, what);
+      avoid_landmark = -1;
+      after_clear(what, deadline, 6, 0);
+      if (pattern == 0)
+        check_prefix(what);
+      end_case($sformatf("both at their periods, clk_core phase %0.2f ns, %0.1f ns overlap, ready %s", core_last_edge - fabric_last_edge
+                         - core_running * $floor((core_last_edge - fabric_last_edge) / core_running), overlap,
+                         "random before the reset"),
+               $sformatf("%s, %s, %0d transfers judged, %0d new entries once",
+                         either_text(pattern == 0, $sformatf("%0d of %0d entries the reset met left in FIFO order",
+                                                             uncertain_left(), uncertain.size()),
+                                     "no entry written before the compute reset leaves after it"),
+                         bound_text(bound), judged_transfers, 6 + stream_accepted));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Replay of a clear out of step
+    // ------------------------------------------------------------------------
+
+    // Both clocks are stopped and driven edge by edge on a grid of 12 ns, so
+    // that every reset is long enough in time as well as in edges.
+    localparam real REPLAY_STEP = 12.0;
+
+    real replay_start;
+
+    task replay_at(input real step);
+      if ($realtime < replay_start + step * REPLAY_STEP)
+        #(replay_start + step * REPLAY_STEP - $realtime);
+    endtask
+
+    task fabric_tick();
+      fabric_stopped = 1'b0;
+      @(posedge clk_fabric);
+      fabric_stopped = 1'b1;
+      #1.0;
+    endtask
+
+    task core_tick();
+      core_stopped = 1'b0;
+      @(posedge clk_core);
+      core_stopped = 1'b1;
+      #1.0;
+    endtask
+
+    // A reset that the fabric side sees together with the compute reset can
+    // drop a request that the compute side has already sampled, and its
+    // acknowledge then answers the next request. The edges and resets are
+    // those of a counterexample of the clear proof on its first form, in
+    // which clk_core stops with a request kept until a later fabric reset.
+    task case_clear_out_of_step();
+      string what = "clear out of step, replayed edge by edge";
+      real   fabric_asserted;
+      real   fabric_released;
+      real   core_asserted;
+      real   core_released;
+      real   last_asserted;
+      real   last_released;
+      real   restart;
+      real   deadline;
+      int    stale_first;
+      int    stale_count;
+      int    stale_left = 0;
+      bit    space_shown = 0;
+      logic [31:0] status;
+      bit    status_ok;
+
+      begin_case(what);
+      monitor.ready_mode = READY_HIGH;
+      stop_core();
+      stop_fabric();
+      wait_pins_clear();
+      replay_start = $realtime;
+
+      // Both resets, released together after the fifth clk_fabric edge
+      rst_fabric_n = 1'b0;
+      core_reset_assert();
+      for (int i = 0; i < 4; i++) begin
+        replay_at(1 + 2 * i);
+        fabric_tick();
+        core_tick();
+      end
+      replay_at(9);
+      fabric_tick();
+      rst_fabric_n = 1'b1;
+      rst_core_n   = 1'b1;
+      replay_at(10);
+      core_tick();
+      replay_at(12);
+      fabric_tick();
+
+      // Request raised, then a fabric reset that holds it up
+      replay_at(14);
+      fabric_tick();
+      replay_at(16);
+      fabric_tick();
+      core_tick();
+      replay_at(17);
+      rst_fabric_n    = 1'b0;
+      fabric_asserted = $realtime;
+      replay_at(18);
+      fabric_tick();
+      core_tick();
+      replay_at(20);
+      fabric_tick();
+      replay_at(22);
+      fabric_tick();
+      core_tick();
+
+      // Compute side takes the request and acknowledges it; the fabric
+      // side samples the acknowledge, then clk_fabric stops across a
+      // compute reset that the compute side sees together with the fabric
+      // reset
+      replay_at(24);
+      core_tick();
+      replay_at(26);
+      fabric_tick();
+      core_tick();
+      replay_at(28);
+      fabric_tick();
+      core_reset_assert();
+      core_asserted = $realtime;
+      run_expected  = 0;
+      for (int step = 28; step <= 38; step += 2) begin
+        replay_at(step);
+        core_tick();
+      end
+      replay_at(40);
+      fabric_tick();
+      core_tick();
+      rst_core_n    = 1'b1;
+      core_released = $realtime;
+
+      // Compute side out of both resets and sampling the request before
+      // the fabric side, seeing both resets, drops it
+      replay_at(42);
+      core_tick();
+      replay_at(44);
+      core_tick();
+      replay_at(45);
+      core_tick();
+      replay_at(46);
+      core_tick();
+      fabric_tick();
+      replay_at(48);
+      fabric_tick();
+      replay_at(50);
+      fabric_tick();
+      replay_at(52);
+      core_tick();
+      replay_at(53);
+      fabric_tick();
+      rst_fabric_n    = 1'b1;
+      fabric_released = $realtime;
+
+      // Fabric side raises a new request and takes the old acknowledge
+      // for it; the compute side sees the new request, opens and stops
+      replay_at(56);
+      fabric_tick();
+      core_tick();
+      replay_at(58);
+      fabric_tick();
+      replay_at(59);
+      core_tick();
+      replay_at(61);
+      fabric_tick();
+      replay_at(62);
+      core_tick();
+      replay_at(63);
+      fabric_tick();
+
+      // Two entries with clk_core stopped, if the fabric side takes them.
+      // A clear that waits for the compute side keeps bit 16 set instead.
+      start_fabric(FABRIC_PERIOD, 0.0);
+      stale_first = scoreboard.entries;
+      for (int polls = 0; polls < 20 && !space_shown; polls++) begin
+        read_fifo_stat(status, status_ok);
+        space_shown = status_ok && !status[16];
+      end
+      if (space_shown) begin
+        queue_entries(2);
+        feed(2);
+      end
+      stale_count = scoreboard.entries - stale_first;
+      wait_fabric(3);
+      stop_fabric();
+
+      // Fabric reset; the compute side answers the request it kept, and
+      // the first form takes that answer for the request raised by this
+      // reset and clears while the compute side is open. The grid resumes
+      // at step 81 of the trace.
+      replay_start = $realtime - 81.0 * REPLAY_STEP;
+      fabric_tick();
+      rst_fabric_n  = 1'b0;
+      last_asserted = $realtime;
+      for (int i = stale_first; i < scoreboard.entries; i++)
+        scoreboard.set_range(i, 0, 0);
+      for (int step = 83; step <= 87; step += 2) begin
+        replay_at(step);
+        fabric_tick();
+      end
+      core_tick();
+      replay_at(89);
+      fabric_tick();
+      replay_at(91);
+      fabric_tick();
+      rst_fabric_n  = 1'b1;
+      last_released = $realtime;
+      replay_at(92);
+      core_tick();
+      replay_at(93);
+      fabric_tick();
+      replay_at(94);
+      core_tick();
+      replay_at(95);
+      core_tick();
+      #(7.0);
+      core_tick();
+      replay_at(96);
+      #(4.0);
+      fabric_tick();
+      replay_at(98);
+      #(4.0);
+      fabric_tick();
+      replay_at(98.5);
+      core_tick();
+      replay_at(100);
+      fabric_tick();
+      replay_at(101);
+      core_tick();
+      replay_at(102);
+      core_tick();
+
+      // Both clocks at their periods again
+      start_core(core_period, 0.0);
+      start_fabric(FABRIC_PERIOD, random_ns(20.0));
+      restart  = $realtime;
+      deadline = restart + 3.0 * FABRIC_PERIOD + real'(DRAIN_CYCLES) * core_period;
+      overflow_expected = 0;
+      wait_compute_ready(what);
+      after_clear(what, deadline, 8, 1);
+      for (int i = stale_first; i < stale_first + stale_count; i++)
+        stale_left += scoreboard.seen[i];
+      end_case($sformatf("edges replayed on a %0.0f ns grid, fabric resets of %0.0f and %0.0f ns, compute reset of %0.0f ns",
+                         REPLAY_STEP, fabric_released - fabric_asserted, last_released - last_asserted,
+                         core_released - core_asserted),
+               $sformatf("bit 16 %s with clk_core stopped, %0d of %0d entries written then left, none may, 8 new entries once",
+                         either_text(space_shown, "fell", "stayed set"), stale_left, stale_count));
+    endtask
+
+    task run_reset_clocks();
+      load_case("workload");
+      if (case_count == 0)
+        return;
+      pick_observations(32, 400);
+      load_cameras();
+      load_tables_for_picks();
+      write_spare_landmarks();
+      foreach (spare_landmarks[i])
+        landmark_known[spare_landmarks[i]] = 1;
+      spare_keyframe = unused_keyframe(0);
+      keyframe_used[spare_keyframe] = 1;
+      for (int w = 0; w < 4; w++) begin
+        pose_shadow[4 * spare_keyframe + w] = random_word();
+        post_word(pose_address(spare_keyframe, w), pose_shadow[4 * spare_keyframe + w],
+                  $sformatf("spare keyframe %0d word %0d", spare_keyframe, w));
+      end
+      finish_posted();
+      foreach (picks[i])
+        if (keyframe_of(case_obs[picks[i]]) % 2 == 0)
+          bank_picks.push_back(picks[i]);
+      set_run(1);
+      run_expected = 1;
+      pick_cursor  = random_below(picks.size());
+      hang_guard   = 1;
+
+      case_slow_fabric_entries();
+      for (int n = 0; n < 2; n++) begin
+        case_core_clock_fabric_reset(0, n);
+        case_core_clock_fabric_reset(1, n);
+        case_fabric_clock_core_reset(0, n);
+        case_fabric_clock_core_reset(1, n);
+      end
+      for (int step = 0; step < 8; step++)
+        case_table_read_in_reset(step);
+      for (int kind = 0; kind < ACCESS_KINDS; kind++) begin
+        case_first_cycle(DOMAIN_FABRIC, kind);
+        case_first_cycle(DOMAIN_CORE, kind);
+      end
+      for (int first = DOMAIN_FABRIC; first <= DOMAIN_CORE; first++)
+        for (int second = DOMAIN_FABRIC; second <= DOMAIN_CORE; second++)
+          for (int edges = 1; edges <= 16; edges++)
+            case_reset_in_sequence(first, second, edges);
+      for (int n = 0; n < 16; n++)
+        case_minimum_reset(n);
+      case_clear_out_of_step();
+
+      hang_guard = 0;
+      $display("reset_clocks: %0d cases passed, %0d failed", cases_passed, cases_failed);
+      check_cameras();
     endtask
 
     // ========================================================================
@@ -2384,7 +4058,8 @@ module inverell_rja_tb;
       foreach (landmark_used[l])
         landmark_used[l] = 0;
 
-      run_limit_ns = ((test_name == "workload") ? 700.0e3 : 400.0e3) * ((core_period > 7.5) ? core_period / 7.5 : 1.0);
+      run_limit_ns = ((test_name == "workload") ? 700.0e3 : (test_name == "reset_clocks") ? 1200.0e3 : 400.0e3) *
+                     ((core_period > 7.5) ? core_period / 7.5 : 1.0);
       $display("%s: seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
       power_up_reset();
 
@@ -2399,6 +4074,7 @@ module inverell_rja_tb;
         "reset_fabric": run_reset_fabric();
         "reset_core":   run_reset_core();
         "reset_both":   run_reset_both();
+        "reset_clocks": run_reset_clocks();
         "camera_write": run_camera_write();
         default:        fail({"unknown test ", test_name});
       endcase
@@ -2410,6 +4086,31 @@ module inverell_rja_tb;
   endclass
 
   bench_procedures procedures = new();
+
+  // A transfer that holds HREADYOUT low while both clocks run fails its case
+  // of reset_clocks and is cut by a fabric reset, so that the later cases
+  // still run.
+  localparam int HANG_CYCLES = 150;
+
+  int hang_cycles = 0;
+
+  always @(posedge clk_fabric) begin
+    if (procedures.hang_guard && rst_fabric_n && !core_stopped && ahb_hreadyout === 1'b0)
+      hang_cycles++;
+    else
+      hang_cycles = 0;
+    if (hang_cycles == HANG_CYCLES) begin
+      procedures.hangs++;
+      procedures.fail($sformatf("%s: HREADYOUT low for %0d clk_fabric cycles with both clocks running",
+                                procedures.case_title, hang_cycles));
+      #1.0;
+      rst_fabric_n = 1'b0;
+      repeat (5)
+        @(posedge clk_fabric);
+      #1.0;
+      rst_fabric_n = 1'b1;
+    end
+  end
 
   // Hung transfers or a run past its time end the run
   initial begin

@@ -65,6 +65,7 @@ module rja_ahb_master (
   int     failures       = 0;
   string  first_failure  = "";
   real    first_time     = 0.0;
+  string  case_failure   = "";
 
   request_t request_queue [$];
   int       next_tag = 0;
@@ -88,6 +89,8 @@ module rja_ahb_master (
       first_failure = message;
       first_time    = $realtime;
     end
+    if (case_failure == "")
+      case_failure = message;
     if (failures <= 20)
       $display("[%0t] ERROR ahb: %s", $time, message);
   endfunction

@@ -38,6 +38,7 @@ module rja_result_monitor (
   int     failures      = 0;
   string  first_failure = "";
   real    first_time    = 0.0;
+  string  case_failure  = "";
 
   longint beats           = 0;
   longint pairs           = 0;
@@ -122,6 +123,8 @@ module rja_result_monitor (
       first_failure = message;
       first_time    = $realtime;
     end
+    if (case_failure == "")
+      case_failure = message;
     if (failures <= 20)
       $display("[%0t] ERROR result link: %s", $time, message);
   endfunction

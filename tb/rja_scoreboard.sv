@@ -45,12 +45,21 @@ module rja_scoreboard (
   real    first_time    = 0.0;
   int     reports       = 0;
 
+  // Broken rules by kind, first failure of a case
+  int     late_results      = 0;
+  int     discarded_results = 0;
+  int     repeated_results  = 0;
+  int     unknown_results   = 0;
+  string  case_failure      = "";
+
   function automatic void fail(string message);
     failures++;
     if (failures == 1) begin
       first_failure = message;
       first_time    = $realtime;
     end
+    if (case_failure == "")
+      case_failure = message;
     if (failures <= 20)
       $display("[%0t] ERROR scoreboard: %s", $time, message);
   endfunction
@@ -212,20 +221,25 @@ module rja_scoreboard (
       end
       matched++;
     end else if (late >= 0) begin
+      late_results++;
       fail($sformatf("result of observation %0d of %s (%s) left after the reset that discarded it",
                      source[late], case_name[late], indices_text(value)));
     end else if (spent >= 0) begin
-      if (max_count[spent] == 0)
+      if (max_count[spent] == 0) begin
+        discarded_results++;
         fail($sformatf("result of observation %0d of %s (%s) left although it was refused or discarded",
                        source[spent], case_name[spent], indices_text(value)));
-      else
+      end else begin
+        repeated_results++;
         fail($sformatf("result of observation %0d of %s (%s) left more often than it was written",
                        source[spent], case_name[spent], indices_text(value)));
+      end
     end else if (capture_enabled) begin
       captured_row.push_back(value);
       captured_time.push_back(moment);
     end else begin
       int near = closest(value);
+      unknown_results++;
       fail($sformatf("result (%s) matches no expected observation", indices_text(value)));
       reports++;
       if (reports <= 10) begin
