@@ -11,9 +11,11 @@ flow_load 2_2_scan_stitch
 flow_build_trees
 
 # A buffer at every switching input, and one of its own at every output; the
-# resets from ports get their chains and trees behind their buffers
+# resets from ports get their chains and trees behind their buffers, and
+# the mode port its chain
 buffer_ports -inputs
 flow_build_port_trees
+flow_build_mode_chains
 flow_tree_guard
 flow_rebuffer_outputs
 estimate_parasitics -placement

@@ -195,23 +195,27 @@ proc flow_port_fault {bterm} {
 
 # Gives every input that breaks the rule a new buffer at its pin, driving
 # all of the net's loads; returns the ports so mended
-proc flow_rebuffer_ports {} {
+proc flow_rebuffer_port {bterm fault} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $::antenna_cell} {
+      lappend pins $pin
+    }
+  }
+  lassign [flow_port_point $bterm] x y
+  puts "port buffer: [$bterm getName] ($fault) gets a buffer at its pin"
+  insert_buffer -buffer_cell $::port_buffer -load_pins $pins \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer -net_name port_buffer
+}
+
+proc flow_rebuffer_ports {} {
   set mended {}
   foreach bterm [flow_switching_inputs] {
     set fault [flow_port_fault $bterm]
     if {$fault eq ""} continue
-    set pins {}
-    foreach pin [get_pins -of_objects [get_nets [[$bterm getNet] getName]] -filter "direction == input"] {
-      if {[get_property [get_cells -of_objects $pin] ref_name] ne $::antenna_cell} {
-        lappend pins $pin
-      }
-    }
-    lassign [flow_port_point $bterm] x y
-    puts "port buffer: [$bterm getName] ($fault) gets a buffer at its pin"
-    insert_buffer -buffer_cell $::port_buffer -load_pins $pins \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name port_buffer -net_name port_buffer
+    flow_rebuffer_port $bterm $fault
     lappend mended [$bterm getName]
   }
   return $mended

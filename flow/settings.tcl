@@ -191,14 +191,25 @@ set tree_max_depth   12
 set reset_chain_buffer  sg13g2_buf_16
 set reset_chain_spacing 1400
 
+# Mode ports with the same chain (flow_build_mode_chains). The baseline layout
+# of release 1.3 left scan_mode's 3.2 mm net on its pin's buf_2, which the
+# flow read at 1.15 ns as a constant and sign-off at 2.58 ns at the slow
+# corner, over the limit of 2.507 ns.
+set mode_chain_ports    {scan_mode}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# A gate's registers lie among those of other gates over a few hundred
+# microns, so clusters of 60 um held 3.4 sinks on average behind the gates
+# of release 1.2, whose trees took 4,054 cells for 9,736 registers. At 150 um
+# a cluster holds about six. Every gated tree gets a root buffer of the root
+# cell, and the 191 sg13g2_buf_16 there drew 1.1 mW of the workload.
 set cts_buffers          {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set cts_root_buffer      sg13g2_buf_16
+set cts_root_buffer      sg13g2_buf_8
 set cts_cluster_size     8
-set cts_cluster_diameter 60
+set cts_cluster_diameter 150
 
 # Options of a particular tool, which its hook file sets
 set cts_tool_args        {}

@@ -319,6 +319,69 @@ proc flow_build_port_trees {} {
   puts "flow_build_port_trees: $built ports"
 }
 
+# A mode port that sign-off holds constant by case analysis (scan_mode) is
+# never repaired by the flow, which reads no slew on a constant net, while
+# sign-off still times the transition of its long wire. Behind the buffer
+# at its pin it gets the same chain as a reset port, to the centre of its
+# loads, and the last repeater drives them all. The buffer at the pin is
+# inserted here where the port has none yet.
+proc flow_build_mode_chains {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name $::mode_chain_ports {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "flow_build_mode_chains: no port $name" }
+    set fault [flow_port_fault $bterm]
+    if {$fault ne ""} { flow_rebuffer_port $bterm $fault }
+    set loads [flow_port_loads $bterm]
+    if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      error "flow_build_mode_chains: $name has no single buffer at its pin"
+    }
+    set port_buffer [[lindex $loads 0] getInst]
+    set start [[flow_tree_output $port_buffer] getNet]
+    set sinks {}
+    set points {}
+    foreach iterm [$start getITerms] {
+      if {[$iterm getInst] eq $port_buffer} continue
+      lappend sinks $iterm
+      lappend points [flow_tree_node $iterm]
+    }
+    if {![llength $sinks]} { error "flow_build_mode_chains: $name has no loads" }
+
+    set box [$port_buffer getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [flow_tree_centre $points] x1 y1
+    set run  [expr {abs($x1 - $x0)}]
+    set rise [expr {abs($y1 - $y0)}]
+    set length [expr {($run + $rise) / double($dbu)}]
+    set stages [expr {max(1, int(ceil($length / $::reset_chain_spacing)))}]
+    set prefix mode_tree[incr count]
+    set driven $start
+    for {set index 0} {$index < $stages} {incr index} {
+      set along [expr {($index + 1) * ($run + $rise) / double($stages + 1)}]
+      if {$along <= $run} {
+        set point [list [expr {round($x0 + ($x1 >= $x0 ? 1 : -1) * $along)}] $y0]
+      } else {
+        set point [list $x1 [expr {round($y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run))}]]
+      }
+      set inst [flow_tree_cell $::reset_chain_buffer ${prefix}_chain_$index $point]
+      set next [odb::dbNet_create $block ${prefix}_chain_${index}_net]
+      [flow_tree_input $inst] connect $driven
+      [flow_tree_output $inst] connect $next
+      set driven $next
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+    puts [format "tree %s: port %s, chain of %d %s over %.0f um to %d loads" \
+      $prefix $name $stages $::reset_chain_buffer $length [llength $sinks]]
+  }
+  flow_hold_trees 1
+}
+
 # Depth of the deepest repeater string below each root net
 proc flow_tree_depth {net} {
   set deepest 0
@@ -361,10 +424,10 @@ proc flow_tree_guard {} {
 proc flow_hold_trees {held} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(reset|tie)_tree\d} [$inst getName]]} { $inst setDoNotTouch $held; incr count }
+    if {[regexp {^(reset|tie|mode)_tree\d} [$inst getName]]} { $inst setDoNotTouch $held; incr count }
   }
   foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^(reset|tie)_tree\d} [$net getName]]} { $net setDoNotTouch $held; incr count }
+    if {[regexp {^(reset|tie|mode)_tree\d} [$net getName]]} { $net setDoNotTouch $held; incr count }
   }
   puts "flow_hold_trees: $count cells and nets of the trees [expr {$held ? {held} : {freed}}]"
 }
