@@ -44,8 +44,12 @@ module rja_lane
   logic [BUS_BITS-1:0] bus [SOURCE_MAX];
 
   logic                                   fill_ready;
+  logic                                   dispatched;
   logic [1:0]                             fetch_request;
   logic [LANE_MULTIPLIERS-1:0]            mult_advance;
+  logic [LANE_MULTIPLIERS-1:0]            stage1_live;
+  logic [LANE_MULTIPLIERS-1:0]            stage2_live;
+  logic [LANE_MULTIPLIERS-1:0]            stage3_live;
   logic [SELECT_COPIES-1:0][A_MAX-1:0]    a_hot [LANE_MULTIPLIERS];
   logic [SELECT_COPIES-1:0][B_MAX-1:0]    b_hot [LANE_MULTIPLIERS];
   logic [LANE_MULTIPLIERS-1:0]            negate;
@@ -57,6 +61,7 @@ module rja_lane
   logic [FORMATS-1:0]                     format_result [LANE_MULTIPLIERS];
   logic [FLAG_CLASSES*FLAG_FRAME_MAX-1:0] flag_hot [LANE_MULTIPLIERS];
   logic [UNIT_REPLICAS-1:0]               unit_advance [UNITS];
+  logic                                   decode_live;
   logic [UNITS-1:0]                       copy_shift;
   logic [VALUES-1:0]                      value_write;
   logic                                   powers_flag;
@@ -76,6 +81,7 @@ module rja_lane
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .fill_ready     (fill_ready),
+    .dispatched     (dispatched),
     .present_source (bus[PRESENT_SRC[V]][0]),
     .res_accept     (res_accept),
     .fetch_want     (fetch_want),
@@ -83,6 +89,9 @@ module rja_lane
     .res_due        (res_due),
     .res_push       (res_push),
     .mult_advance   (mult_advance),
+    .stage1_live    (stage1_live),
+    .stage2_live    (stage2_live),
+    .stage3_live    (stage3_live),
     .a_hot          (a_hot),
     .b_hot          (b_hot),
     .negate         (negate),
@@ -94,6 +103,7 @@ module rja_lane
     .format_result  (format_result),
     .flag_hot       (flag_hot),
     .unit_advance   (unit_advance),
+    .decode_live    (decode_live),
     .copy_shift     (copy_shift),
     .value_write    (value_write),
     .powers_flag    (powers_flag),
@@ -121,6 +131,7 @@ module rja_lane
     .advance       (fetch_advance),
     .boundary      (fetch_boundary),
     .fill_ready    (fill_ready),
+    .dispatched    (dispatched),
     .disp_valid    (disp_valid),
     .disp_none     (disp_none),
     .disp_obs      (disp_obs),
@@ -150,6 +161,9 @@ module rja_lane
       .clk           (clk),
       .scan_en       (scan_en),
       .advance       (mult_advance[m]),
+      .stage1_live   (stage1_live[m]),
+      .stage2_live   (stage2_live[m]),
+      .stage3_live   (stage3_live[m]),
       .source        (bus),
       .a_hot         (a_hot[m]),
       .b_hot         (b_hot[m]),
@@ -235,6 +249,7 @@ module rja_lane
     .clk              (clk),
     .scan_en          (scan_en),
     .advance          (unit_advance[UNIT_JACOBIAN]),
+    .decode_live      (decode_live),
     .copy_shift       (copy_shift[UNIT_JACOBIAN]),
     .value_write      (value_write),
     .mult_result      (mult_result),

@@ -17,6 +17,7 @@ module rja_lane_fetch
   input  logic                 advance,
   input  logic                 boundary,
   output logic                 fill_ready,
+  output logic                 dispatched,
 
   input  logic                 disp_valid,
   input  logic                 disp_none,
@@ -70,6 +71,23 @@ module rja_lane_fetch
       need_pose_q     <= need_pose_d;
     end
   end
+
+  // The dispatcher answers four or five cycles after the request, so this
+  // bit has settled several cycles before slot 0, where the sequencer takes
+  // it as the live bit of the observation that starts.
+  logic dispatched_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatched_q <= 1'b0;
+    end else if (disp_valid) begin
+      dispatched_q <= 1'b1;
+    end else if (fetch_request[0]) begin
+      dispatched_q <= 1'b0;
+    end
+  end
+
+  assign dispatched = dispatched_q;
 
   // Bank selects, replicated so that each drives a part of the word
   logic [SELECTORS-1:0] keyframe_odd_q;

@@ -11,6 +11,7 @@ module rja_lane_flags
   input  logic                                   clk,
   input  logic                                   scan_en,
   input  logic                                   advance,
+  input  logic                                   decode_live,
   input  logic [FLAG_CLASSES-1:0]                boundary,
   input  logic [LANE_MULTIPLIERS-1:0]            saturated,
   input  logic [FLAG_CLASSES*FLAG_FRAME_MAX-1:0] flag_hot [LANE_MULTIPLIERS],
@@ -36,11 +37,17 @@ module rja_lane_flags
       raised[FLAG_I * FLAG_FRAME_MAX + POWERS_FRAME[V]] | (powers_flag & powers_saturated);
   end
 
+  // Frame 0 is cleared at the boundary that starts a live observation, and
+  // only live stage-3 slots raise a flag, so the collectors can stop while
+  // no observation is live.
+  logic flag_enable;
   logic flag_clk;
+
+  assign flag_enable = advance & decode_live;
 
   rja_clock_gate u_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (flag_enable),
     .test_enable (scan_en),
     .gated_clk   (flag_clk)
   );

@@ -12,6 +12,9 @@ module rja_multiplier
   input  logic                                  clk,
   input  logic                                  scan_en,
   input  logic                                  advance,
+  input  logic                                  stage1_live,
+  input  logic                                  stage2_live,
+  input  logic                                  stage3_live,
   input  logic [BUS_BITS-1:0]                   source [SOURCE_MAX],
 
   input  logic [SELECT_COPIES-1:0][A_MAX-1:0]   a_hot,
@@ -59,13 +62,39 @@ module rja_multiplier
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
-  logic gclk;
+  // Each stage's gate takes the current advance enable and the live bit of
+  // its own stage. A delayed copy of stage 1's enable would keep stages 2
+  // and 3 loading through a stall.
+  logic stage1_enable;
+  logic stage2_enable;
+  logic stage3_enable;
+  logic stage1_clk;
+  logic stage2_clk;
+  logic stage3_clk;
 
-  rja_clock_gate u_gate (
+  assign stage1_enable = advance & stage1_live;
+  assign stage2_enable = advance & stage2_live;
+  assign stage3_enable = advance & stage3_live;
+
+  rja_clock_gate u_gate_stage1 (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (stage1_enable),
     .test_enable (scan_en),
-    .gated_clk   (gclk)
+    .gated_clk   (stage1_clk)
+  );
+
+  rja_clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (stage2_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  rja_clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (stage3_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
   );
 
   // --------------------------------------------------------------------------
@@ -153,7 +182,7 @@ module rja_multiplier
 
   logic [W-1:0] partial_q [3];
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge stage1_clk) begin
     partial_q <= level4;
   end
 
@@ -217,7 +246,7 @@ module rja_multiplier
   logic [5:0]   shift_q [SHIFT_COPIES];
   logic         rounding_q;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge stage2_clk) begin
     product_q  <= product_sum;
     half_q     <= half;
     shift_q    <= '{default: shift_amount};
@@ -241,7 +270,7 @@ module rja_multiplier
 
   assign sum = carried + product_q;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge stage3_clk) begin
     accumulator_q <= sum;
   end
 
@@ -299,6 +328,8 @@ module rja_multiplier
     endcase
   end
 
+  // In a cycle whose stage 3 is held, result and saturated show a stale sum.
+  // The sequencer then clears the flag select and every write strobe.
   assign rounded   = {shifted[BUS_BITS-1:1], shifted[0] & ~tie};
   assign result    = overflow ? clamp : rounded;
   assign saturated = overflow;

@@ -28,6 +28,7 @@ package rja_schedule_pkg;
   localparam int FIELDS         = 33;
   localparam int DEPTH_MAX      = 4;
   localparam int FLAG_FRAME_MAX = 4;
+  localparam int LIVE_MAX       = 4;
   localparam int FORMATS        = 5;
   localparam int FLAG_CLASSES   = 4;
   localparam int UNITS          = 5;
@@ -185,6 +186,9 @@ package rja_schedule_pkg;
   // Frames of the flag collectors
   localparam int FLAG_FRAMES [VARIANTS] = '{3, 3, 4};
 
+  // Observations in flight, one live bit each
+  localparam int LIVE_FRAMES [VARIANTS] = '{3, 3, 4};
+
   // Field widths
   localparam int FIELD_BITS [FIELDS] = '{20, 20, 20, 16, 16, 16, 16, 16, 16, 16, 16, 16, 20, 20, 20, 17, 17, 16, 16, 16, 16, 16, 16, 18, 18, 17, 16, 1, 19, 1, 9, 7, 2};
 
@@ -286,6 +290,30 @@ package rja_schedule_pkg;
   };
   function automatic int value_write_slot(int i0, int i1);
     return VALUE_WRITE_SLOT_TABLE[(i0) * VALUES + i1];
+  endfunction
+
+  // Intervals from the start of the observation to the write of copy 0
+  localparam int VALUE_WRITE_AGE_TABLE [VARIANTS * VALUES] = '{
+    0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1,
+    0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 2,
+    2, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+    1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+    1, 1, 2, 1, 1, 0, 0, 0, 0, 0, 0, 0,
+    1, 1, 1, 1, 2, 0, 0, 0, 0, 0, 0, 0,
+    0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+    1, 1, 2, 2, 2, 2, 1, 1, 1, 1, 1, 1,
+    1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
+    1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 0, 0,
+    0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 0, 0,
+    0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1,
+    1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 3, 1,
+    1, 1, 1, 1, 1, 1, 1, 2, 2, 2, 2, 2,
+    2, 2, 2, 2, 1, 2, 2, 2, 2, 2, 2, 2,
+    2, 2, 2, 0, 0, 0, 0, 1, 1, 1, 2, 2,
+    2, 2, 2
+  };
+  function automatic int value_write_age(int i0, int i1);
+    return VALUE_WRITE_AGE_TABLE[(i0) * VALUES + i1];
   endfunction
 
   // Multiplier whose result is written, -1 when the unit forms the value
@@ -1171,6 +1199,95 @@ package rja_schedule_pkg;
     return S3_FLAG_HOT_TABLE[((i0) * MULT_MAX + i1) * SLOT_MAX + i2];
   endfunction
 
+  // Issue tables: the entry at slot s describes the product issued in that
+  // slot, with the age in intervals of the observation it belongs to.
+
+  // Slot issues a product
+  localparam bit ISSUE_USED_TABLE [VARIANTS * MULT_MAX * SLOT_MAX] = '{
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1,
+    1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1,
+    1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1,
+    1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0,
+    1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0,
+    1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1,
+    1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0
+  };
+  function automatic bit issue_used(int i0, int i1, int i2);
+    return ISSUE_USED_TABLE[((i0) * MULT_MAX + i1) * SLOT_MAX + i2];
+  endfunction
+
+  // Age of the product's observation, 0 in a spare slot
+  localparam int ISSUE_AGE_TABLE [VARIANTS * MULT_MAX * SLOT_MAX] = '{
+    0, 0, 0, 1, 1, 1, 0, 1, 1, 0, 1, 1,
+    1, 1, 1, 1, 1, 1, 1, 0, 1, 0, 0, 0,
+    1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 1, 1,
+    1, 1, 1, 1, 0, 1, 0, 0, 0, 0, 0, 0,
+    1, 0, 2, 0, 1, 0, 0, 1, 1, 1, 0, 1,
+    0, 0, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0,
+    0, 0, 0, 1, 0, 0, 0, 1, 1, 1, 1, 1,
+    1, 1, 1, 0, 1, 1, 1, 0, 1, 1, 1, 1,
+    0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 0, 0, 1, 1, 1, 0, 1, 0, 0, 0, 1,
+    0, 0, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0,
+    2, 1, 1, 1, 1, 1, 2, 0, 1, 0, 0, 1,
+    1, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0,
+    0, 0, 0, 2, 0, 1, 0, 0, 1, 1, 1, 1,
+    1, 1, 1, 0, 1, 1, 0, 0, 0, 0, 0, 0,
+    0, 0, 0, 2, 2, 2, 1, 0, 1, 0, 1, 0,
+    0, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0,
+    2, 2, 1, 1, 1, 2, 2, 2, 1, 2, 0, 1,
+    1, 1, 1, 0, 1, 1, 1, 1, 0, 0, 0, 0,
+    0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 2, 2, 2, 2, 2, 2, 0, 0, 0, 0, 0,
+    0, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 0, 0, 1, 1, 1, 1, 2, 0, 1, 2, 2,
+    2, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 2, 1, 1, 2, 1, 1, 1, 2, 2, 2, 1,
+    0, 1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0,
+    3, 2, 1, 1, 2, 2, 1, 1, 1, 1, 1, 0,
+    1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 0, 0, 2, 2, 2, 0, 2, 2, 2, 2, 0,
+    0, 2, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0,
+    0, 0, 0, 2, 2, 2, 1, 1, 1, 0, 1, 1,
+    1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0
+  };
+  function automatic int issue_age(int i0, int i1, int i2);
+    return ISSUE_AGE_TABLE[((i0) * MULT_MAX + i1) * SLOT_MAX + i2];
+  endfunction
+
   // Slot of recip_norm
   localparam int RECIP_SLOT [VARIANTS] = '{5, 5, 5};
 
@@ -1189,6 +1306,23 @@ package rja_schedule_pkg;
   localparam int PACK_LAND_SLOT [VARIANTS] = '{4, 11, 2};
 
   localparam int PACK_FLAG_FRAME [VARIANTS] = '{2, 2, 3};
+
+  // Slot and age of every pack step
+  localparam int PACK_STEP_SLOT_TABLE [VARIANTS * PACK_STEPS] = '{
+    21, 22, 23, 4, 5, 0, 1, 2, 11, 12, 8, 9,
+    10, 2, 3
+  };
+  function automatic int pack_step_slot(int i0, int i1);
+    return PACK_STEP_SLOT_TABLE[(i0) * PACK_STEPS + i1];
+  endfunction
+
+  localparam int PACK_STEP_AGE_TABLE [VARIANTS * PACK_STEPS] = '{
+    1, 1, 1, 2, 2, 2, 2, 2, 2, 2, 2, 2,
+    2, 3, 3
+  };
+  function automatic int pack_step_age(int i0, int i1);
+    return PACK_STEP_AGE_TABLE[(i0) * PACK_STEPS + i1];
+  endfunction
 
   // Unit function inputs
   localparam int RECIP_Z_SRC [VARIANTS] = '{0, 0, 0};

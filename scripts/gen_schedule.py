@@ -807,6 +807,40 @@ def value_write_slot(s, name):
     return s.write[name] % s.ii
 
 
+def live_frames(s):
+    """Intervals from slot 0 to the push, one live bit for each."""
+    last = max([s.latency] + list(s.write.values())
+               + [place["last"] + MULT_RESULT_DELAY - 1 for place in s.placed.values()])
+    return last // s.ii + 1
+
+
+def pack_step_cycles(s):
+    """Cycle of every pack step, in the order of the package's PACK_ indices."""
+    tau = s.function_time["pack"]
+    return [s.pose_time, s.pose_time + 1, s.pose_time + 2, tau, tau + 1]
+
+
+def issue_tables(s):
+    """Per multiplier and issue slot: whether it starts a product, and that product's age."""
+    used = []
+    age = []
+    for m in range(s.mults):
+        used_row = []
+        age_row = []
+        for slot in range(s.ii):
+            entry = s.busy[m][slot]
+            if entry is None:
+                used_row.append(0)
+                age_row.append(0)
+            else:
+                name, _, position = entry
+                used_row.append(1)
+                age_row.append((s.placed[name]["start"] + position) // s.ii)
+        used.append(used_row)
+        age.append(age_row)
+    return used, age
+
+
 # ----------------------------------------------------------------------------
 # Package writer
 # ----------------------------------------------------------------------------
@@ -854,6 +888,7 @@ def write_package(schedules, values, ops):
     max_copies = max(max(s.copies.values()) for s in schedules)
     max_depth = max(max(s.depth.values()) for s in schedules)
     max_frames = max(s.flag_frames for s in schedules)
+    max_live = max(live_frames(s) for s in schedules)
 
     out = []
     w = out.append
@@ -887,6 +922,7 @@ def write_package(schedules, values, ops):
     w("  localparam int FIELDS         = %d;" % len(FIELDS))
     w("  localparam int DEPTH_MAX      = %d;" % max_depth)
     w("  localparam int FLAG_FRAME_MAX = %d;" % max_frames)
+    w("  localparam int LIVE_MAX       = %d;" % max_live)
     w("  localparam int FORMATS        = %d;" % len(FORMATS))
     w("  localparam int FLAG_CLASSES   = %d;" % len(FLAG_CLASSES))
     w("  localparam int UNITS          = %d;" % len(UNITS))
@@ -956,6 +992,8 @@ def write_package(schedules, values, ops):
     emit("OUT_SLOT [VARIANTS]", "int", [s.out_slot for s in schedules], "Slot of the result push")
     emit("SOURCES [VARIANTS]", "int", [len(s.sources) for s in schedules], "Operand sources")
     emit("FLAG_FRAMES [VARIANTS]", "int", [s.flag_frames for s in schedules], "Frames of the flag collectors")
+    emit("LIVE_FRAMES [VARIANTS]", "int", [live_frames(s) for s in schedules],
+         "Observations in flight, one live bit each")
 
     # ----- field and value tables
     emit("FIELD_BITS [FIELDS]", "int", [f[1] for f in FIELDS], "Field widths")
@@ -982,6 +1020,9 @@ def write_package(schedules, values, ops):
             kind, who = values[n]["producer"]
             row.append(s.placed[who]["mult"] if kind == "op" and n != "wsel" else -1)
         producer.append(row)
+    emit("VALUE_WRITE_AGE [VARIANTS][VALUES]", "int",
+         [[s.write[n] // s.ii for n in value_names] for s in schedules],
+         "Intervals from the start of the observation to the write of copy 0")
     emit("VALUE_MULT [VARIANTS][VALUES]", "int", producer,
          "Multiplier whose result is written, -1 when the unit forms the value")
     emit("RY1_MULT [VARIANTS]", "int", [s.placed["ry1"]["mult"] for s in schedules],
@@ -1119,6 +1160,32 @@ def write_package(schedules, values, ops):
     emit("S3_FLAG_HOT [VARIANTS][MULT_MAX][SLOT_MAX]", "logic [FLAG_CLASSES*FLAG_FRAME_MAX-1:0]",
          flag_hot, "Stage 3: flag collector of class c and frame f at bit c * FLAG_FRAME_MAX + f")
 
+    # ----- live slots, keyed by the issue slot itself
+    issue = [issue_tables(s) for s in schedules]
+
+    def per_slot(pick, convert):
+        data = []
+        for v, s in enumerate(schedules):
+            rows = []
+            for m in range(max_m):
+                row = []
+                for slot in range(max_ii):
+                    if m < s.mults and slot < s.ii:
+                        row.append(convert(pick(issue[v])[m][slot]))
+                    else:
+                        row.append(convert(0))
+                rows.append(row)
+            data.append(rows)
+        return data
+
+    w("  // Issue tables: the entry at slot s describes the product issued in that")
+    w("  // slot, with the age in intervals of the observation it belongs to.")
+    w("")
+    emit("ISSUE_USED [VARIANTS][MULT_MAX][SLOT_MAX]", "bit",
+         per_slot(lambda x: x[0], lambda x: "1'b%d" % x), "Slot issues a product")
+    emit("ISSUE_AGE [VARIANTS][MULT_MAX][SLOT_MAX]", "int",
+         per_slot(lambda x: x[1], lambda x: x), "Age of the product's observation, 0 in a spare slot")
+
     # ----- unit functions
     def function_slot(name, offset=0):
         return [(s.function_time[name] + offset) % s.ii for s in schedules]
@@ -1135,6 +1202,10 @@ def write_package(schedules, values, ops):
     emit("PACK_LAND_SLOT [VARIANTS]", "int", function_slot("pack"),
          "Exponent cycle of the landmark block, followed by its mantissa cycle")
     emit("PACK_FLAG_FRAME [VARIANTS]", "int", function_frame("pack", 1))
+    emit("PACK_STEP_SLOT [VARIANTS][PACK_STEPS]", "int",
+         [[t % s.ii for t in pack_step_cycles(s)] for s in schedules], "Slot and age of every pack step")
+    emit("PACK_STEP_AGE [VARIANTS][PACK_STEPS]", "int",
+         [[t // s.ii for t in pack_step_cycles(s)] for s in schedules])
 
     def read_source(reader, port, name):
         return [source_of(s, reader, port, name) for s in schedules]
@@ -1274,6 +1345,25 @@ def write_summary(schedules, ops, values):
         if max(depths) > 1:
             rows.append([field[0]] + depths)
     out.extend(rst_table(["Field"] + ["M%d" % sch.mults for sch in schedules], rows))
+    w("")
+    w("5 Live slots")
+    w("------------")
+    w("")
+    w("A lane keeps one live bit for every observation in flight. The bit is set")
+    w("when slot 0 starts an observation that was dispatched and moves at every")
+    w("interval boundary, as the value copies do. A product, a value write, a pack")
+    w("step and the flag of a unit function are clocked only while the live bit of")
+    w("their observation is set, and a slot that issues no product clocks none of")
+    w("its multiplier's stages. The live bits and the slots that issue a product")
+    w("on each multiplier are listed below.")
+    w("")
+    rows = []
+    for sch in schedules:
+        used, _ = issue_tables(sch)
+        counts = [sum(row) for row in used]
+        rows.append((sch.mults, live_frames(sch), ", ".join(str(c) for c in counts),
+                     sum(counts), sch.mults * sch.ii))
+    out.extend(rst_table(("M", "Live bits", "Used slots per multiplier", "Used", "Slots"), rows))
     w("")
     with open(SUMMARY_RST, "w") as handle:
         handle.write("\n".join(out))
