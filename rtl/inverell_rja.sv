@@ -222,6 +222,7 @@ module inverell_rja
     .a_addr  (lo_addr),
     .a_din   (lo_din),
     .b_clk   (clk_core),
+    .scan_en (scan_en),
     .b_read  (fifo_ready),
     .b_addr  (fifo_read_addr),
     .b_q     (fifo_q[31:0])
@@ -233,6 +234,7 @@ module inverell_rja
     .a_addr  (hi_addr),
     .a_din   (hi_din),
     .b_clk   (clk_core),
+    .scan_en (scan_en),
     .b_read  (fifo_ready),
     .b_addr  (fifo_read_addr),
     .b_q     (fifo_q[63:32])
@@ -259,6 +261,7 @@ module inverell_rja
     .clk        (clk_core),
     .hold_n     (core_hold_n),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .req        (req),
     .req_addr   (req_addr),
     .req_write  (req_write),
@@ -282,13 +285,14 @@ module inverell_rja
   );
 
   rja_camera_regs u_camera_regs (
-    .clk    (clk_core),
-    .write  (cam_write),
-    .index  (cam_index),
-    .field  (cam_field),
-    .wdata  (host_wdata[31:0]),
-    .rdata  (cam_rdata),
-    .camera (camera)
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .write   (cam_write),
+    .index   (cam_index),
+    .field   (cam_field),
+    .wdata   (host_wdata[31:0]),
+    .rdata   (cam_rdata),
+    .camera  (camera)
   );
 
   // ==========================================================================
@@ -298,6 +302,7 @@ module inverell_rja
   rja_dispatcher u_dispatcher (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .fetch_want     (fetch_want),
     .disp_valid     (disp_valid),
     .disp_none      (disp_none),
@@ -335,43 +340,47 @@ module inverell_rja
   );
 
   rja_sram_1p_256x64 u_pose0 (
-    .clk  (clk_core),
-    .men  (bank_men[BANK_POSE0]),
-    .wen  (bank_wen[BANK_POSE0]),
-    .ren  (bank_ren[BANK_POSE0]),
-    .addr (bank_addr[BANK_POSE0]),
-    .din  (host_wdata),
-    .q    (bank_q[BANK_POSE0])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .men     (bank_men[BANK_POSE0]),
+    .wen     (bank_wen[BANK_POSE0]),
+    .ren     (bank_ren[BANK_POSE0]),
+    .addr    (bank_addr[BANK_POSE0]),
+    .din     (host_wdata),
+    .q       (bank_q[BANK_POSE0])
   );
 
   rja_sram_1p_256x64 u_pose1 (
-    .clk  (clk_core),
-    .men  (bank_men[BANK_POSE1]),
-    .wen  (bank_wen[BANK_POSE1]),
-    .ren  (bank_ren[BANK_POSE1]),
-    .addr (bank_addr[BANK_POSE1]),
-    .din  (host_wdata),
-    .q    (bank_q[BANK_POSE1])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .men     (bank_men[BANK_POSE1]),
+    .wen     (bank_wen[BANK_POSE1]),
+    .ren     (bank_ren[BANK_POSE1]),
+    .addr    (bank_addr[BANK_POSE1]),
+    .din     (host_wdata),
+    .q       (bank_q[BANK_POSE1])
   );
 
   rja_sram_1p_256x64 u_lmk0 (
-    .clk  (clk_core),
-    .men  (bank_men[BANK_LMK0]),
-    .wen  (bank_wen[BANK_LMK0]),
-    .ren  (bank_ren[BANK_LMK0]),
-    .addr (bank_addr[BANK_LMK0]),
-    .din  (host_wdata),
-    .q    (bank_q[BANK_LMK0])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .men     (bank_men[BANK_LMK0]),
+    .wen     (bank_wen[BANK_LMK0]),
+    .ren     (bank_ren[BANK_LMK0]),
+    .addr    (bank_addr[BANK_LMK0]),
+    .din     (host_wdata),
+    .q       (bank_q[BANK_LMK0])
   );
 
   rja_sram_1p_256x64 u_lmk1 (
-    .clk  (clk_core),
-    .men  (bank_men[BANK_LMK1]),
-    .wen  (bank_wen[BANK_LMK1]),
-    .ren  (bank_ren[BANK_LMK1]),
-    .addr (bank_addr[BANK_LMK1]),
-    .din  (host_wdata),
-    .q    (bank_q[BANK_LMK1])
+    .clk     (clk_core),
+    .scan_en (scan_en),
+    .men     (bank_men[BANK_LMK1]),
+    .wen     (bank_wen[BANK_LMK1]),
+    .ren     (bank_ren[BANK_LMK1]),
+    .addr    (bank_addr[BANK_LMK1]),
+    .din     (host_wdata),
+    .q       (bank_q[BANK_LMK1])
   );
 
   // ==========================================================================
@@ -437,6 +446,7 @@ module inverell_rja
   rja_output_queue u_output_queue (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .res_due    (res_due),
     .res_accept (res_accept),
     .res_push   (res_push),

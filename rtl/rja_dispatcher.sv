@@ -8,6 +8,7 @@ module rja_dispatcher
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   // Lanes
   input  logic [1:0]                        fetch_want,
@@ -47,6 +48,10 @@ module rja_dispatcher
   logic                sel_taken;
   logic [OBS_BITS-1:0] obs;
   logic [1:0]          obs_camera;
+  logic                obs_load;
+  logic                obs_clk;
+  logic                dispatch_load;
+  logic                dispatch_clk;
 
   // ==========================================================================
   // One FIFO read per cycle, lane 0 first
@@ -102,19 +107,37 @@ module rja_dispatcher
   assign fetch_keyframe = fifo_q[OBS_KEYFRAME +: 7];
   assign fetch_landmark = fifo_q[OBS_LANDMARK +: 9];
 
-  always_ff @(posedge clk) begin
-    if (row_taken) begin
-      obs <= fifo_q;
-    end
+  // ==========================================================================
+  // Data registers, gated by their takes
+  // ==========================================================================
+
+  // The data registers have no reset, so their gates open on a take alone
+  assign obs_load      = row_taken;
+  assign dispatch_load = sel_taken;
+
+  rja_clock_gate u_gate_obs (
+    .clk         (clk),
+    .enable      (obs_load),
+    .test_enable (scan_en),
+    .gated_clk   (obs_clk)
+  );
+
+  always_ff @(posedge obs_clk) begin
+    obs <= fifo_q;
   end
 
   assign obs_camera = obs[OBS_CAMERA +: 2];
 
-  always_ff @(posedge clk) begin
-    if (sel_taken) begin
-      disp_obs <= obs;
-      disp_cam <= camera[obs_camera];
-    end
+  rja_clock_gate u_gate_dispatch (
+    .clk         (clk),
+    .enable      (dispatch_load),
+    .test_enable (scan_en),
+    .gated_clk   (dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk) begin
+    disp_obs <= obs;
+    disp_cam <= camera[obs_camera];
   end
 
 endmodule

@@ -9,6 +9,7 @@ module rja_host_port
   input  logic              clk,
   input  logic              hold_n,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Four-phase handshake with the fabric side
   input  logic              req,
@@ -51,6 +52,10 @@ module rja_host_port
   logic        is_camera;
   logic        is_count;
   logic [31:0] reg_rdata;
+  logic        request_load;
+  logic        request_clk;
+  logic        response_load;
+  logic        response_clk;
 
   rja_sync2 u_req_sync (
     .clk   (clk),
@@ -63,12 +68,21 @@ module rja_host_port
   // Request fields, stable while req is high
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && req_sync) begin
-      addr       <= req_addr;
-      host_write <= req_write;
-      host_wdata <= req_wdata;
-    end
+  // The request and response words have no reset, so their gates open on a
+  // load alone
+  assign request_load = (state == IDLE) & req_sync;
+
+  rja_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    addr       <= req_addr;
+    host_write <= req_write;
+    host_wdata <= req_wdata;
   end
 
   // Word address is HADDR[13:2]
@@ -143,10 +157,23 @@ module rja_host_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == DECODE && !is_table) begin
+  // ==========================================================================
+  // Response word
+  // ==========================================================================
+
+  assign response_load = ((state == DECODE) & ~is_table) | ((state == TABLE) & host_done);
+
+  rja_clock_gate u_gate_response (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (state == DECODE) begin
       rsp_rdata <= {32'd0, reg_rdata};
-    end else if (state == TABLE && host_done) begin
+    end else begin
       rsp_rdata <= bank_q[host_bank];
     end
   end

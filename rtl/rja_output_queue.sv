@@ -8,6 +8,7 @@ module rja_output_queue
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
 
   // Lanes, where lane 1 being due never takes room from lane 0
   /* verilator lint_off UNUSEDSIGNAL */
@@ -37,8 +38,13 @@ module rja_output_queue
   logic [3:0]                            used;
   logic [3:0]                            pushed;
   logic                                  take;
-  logic                                  load;
+  logic                                  output_load;
+  logic                                  output_clk;
+  logic                                  obs_done_load;
+  logic                                  obs_done_clk;
   logic [1:0]                            second_pair;
+  logic [PAIRS-1:0]                      pair_from_lane0;
+  logic [PAIRS-1:0]                      pair_load;
 
   // ==========================================================================
   // Room for the results due next cycle
@@ -59,16 +65,34 @@ module rja_output_queue
 
   assign second_pair = res_push[0] ? wr_pair + 2'd1 : wr_pair;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PAIRS; p++) begin
-      if (res_push[0] && wr_pair == 2'(p)) begin
-        slot[2*p]   <= res_beat0[0];
-        slot[2*p+1] <= res_beat1[0];
-      end else if (res_push[1] && second_pair == 2'(p)) begin
-        slot[2*p]   <= res_beat0[1];
-        slot[2*p+1] <= res_beat1[1];
+  // The pairs have no reset, so their gates open on a push alone
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    logic                 pair_clk;
+    logic [BEAT_BITS-1:0] beat0_q;
+    logic [BEAT_BITS-1:0] beat1_q;
+
+    assign pair_from_lane0[p] = res_push[0] & (wr_pair == 2'(p));
+    assign pair_load[p]       = pair_from_lane0[p] | (res_push[1] & (second_pair == 2'(p)));
+
+    rja_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pair_load[p]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      if (pair_from_lane0[p]) begin
+        beat0_q <= res_beat0[0];
+        beat1_q <= res_beat1[0];
+      end else begin
+        beat0_q <= res_beat0[1];
+        beat1_q <= res_beat1[1];
       end
     end
+
+    assign slot[2*p]   = beat0_q;
+    assign slot[2*p+1] = beat1_q;
   end
 
   // ==========================================================================
@@ -76,7 +100,11 @@ module rja_output_queue
   // ==========================================================================
 
   assign take = res_valid & res_ready;
-  assign load = (stored != 4'd0) & (~res_valid | res_ready);
+
+  // res_ready arrives 3.0 ns into the cycle and reaches the enable of the
+  // output gate through this OR and AND alone, so that the enable settles
+  // within half the period.
+  assign output_load = (stored != 4'd0) & (~res_valid | res_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,26 +113,52 @@ module rja_output_queue
       stored    <= '0;
       res_valid <= 1'b0;
       res_last  <= 1'b0;
-      obs_done  <= '0;
     end else begin
       wr_pair <= wr_pair + {1'b0, res_push[0]} + {1'b0, res_push[1]};
-      stored  <= stored + pushed - {3'd0, load};
-      if (load) begin
+      stored  <= stored + pushed - {3'd0, output_load};
+      if (output_load) begin
         rd_slot   <= rd_slot + 3'd1;
         res_valid <= 1'b1;
         res_last  <= rd_slot[0];
       end else if (take) begin
         res_valid <= 1'b0;
       end
-      if (take && res_last) begin
-        obs_done <= obs_done + 32'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      res_data <= slot[rd_slot];
+  // Output data, without a reset
+  rja_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    res_data <= slot[rd_slot];
+  end
+
+  // ==========================================================================
+  // Observations sent
+  // ==========================================================================
+
+  // The count has a reset, so its gate also opens while the reset is
+  // asserted. res_ready takes the same two gates to this enable as to the
+  // output load.
+  assign obs_done_load = (take & res_last) | ~rst_n;
+
+  rja_clock_gate u_gate_obs_done (
+    .clk         (clk),
+    .enable      (obs_done_load),
+    .test_enable (scan_en),
+    .gated_clk   (obs_done_clk)
+  );
+
+  always_ff @(posedge obs_done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      obs_done <= '0;
+    end else begin
+      obs_done <= obs_done + 32'd1;
     end
   end
 

@@ -5,6 +5,7 @@
 
 module rja_sram_1p_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -14,6 +15,8 @@ module rja_sram_1p_256x64 (
 );
 
   logic [63:0] dout;
+  logic        capture_load;
+  logic        capture_clk;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -35,8 +38,25 @@ module rja_sram_1p_256x64 (
     .A_BIST_BM   (64'd0)
   );
 
+  // ==========================================================================
   // Capture row, placed along the pin edge
+  // ==========================================================================
+
+  // The output changes only after an enabled read, so the row loads in the
+  // cycle after one. The row keeps its word across resets, so its gate opens
+  // on the read alone.
   always_ff @(posedge clk) begin
+    capture_load <= men & ren;
+  end
+
+  rja_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     q <= dout;
   end
 

@@ -12,6 +12,7 @@ module rja_sram_2p_256x32 (
 
   // Read port
   input  logic        b_clk,
+  input  logic        scan_en,
   input  logic        b_read,
   input  logic [7:0]  b_addr,
   output logic [31:0] b_q
@@ -22,6 +23,8 @@ module rja_sram_2p_256x32 (
   logic [31:0] a_dout;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] b_dout;
+  logic        capture_load;
+  logic        capture_clk;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (a_clk),
@@ -60,8 +63,24 @@ module rja_sram_2p_256x32 (
     .B_BIST_BM   (32'd0)
   );
 
+  // ==========================================================================
   // Capture row on the read clock, placed along the pin edge
+  // ==========================================================================
+
+  // The row loads in the cycle after a read, from a copy of the read enable
+  // beside it. It has no reset, so its gate opens on the copy alone.
   always_ff @(posedge b_clk) begin
+    capture_load <= b_read;
+  end
+
+  rja_clock_gate u_gate_capture (
+    .clk         (b_clk),
+    .enable      (capture_load),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     b_q <= b_dout;
   end
 
