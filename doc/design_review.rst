@@ -3,8 +3,10 @@ Inverell-RJA Design Review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, each working concrete cases through it. A second
-reading of the plan added cases 12 to 14. Each finding below holds for the
-plan as first written. The table gives the failing case, its severity, the
+reading of the plan added cases 12 to 14, and a reading of the power plan
+of release 1.3, from the requirements, the plan, release 1.2's RTL,
+specification and power record, added cases 20 to 23. Each finding below
+holds for the plan as first written. The table gives the failing case, its severity, the
 fix now in the specification and the run that covers it.
 
 1 Findings
@@ -228,3 +230,48 @@ listed in the following table.
        fabric logic.
      - The frozen check of the ECO's sign-off and its goals on cells
        added and nets routed again (Inverell-RJA Runs, release 1.2)
+   * - 20
+     - Multiplier m holds the last term of a chain in stage 3 and the next
+       product in stage 2 when ``res_ready`` falls and the advance enable
+       drops. Stage enables taken as stage 1's enable one and two cycles
+       later are still high, so the accumulator takes the sum, the product
+       register takes the next product and the value write is missed.
+     - high
+     - A used-and-live bit moves from stage 1 to stage 2 to stage 3 only on
+       advancing edges, and each stage's gate opens on the current advance
+       enable and its own stage's bit (specification section 3.3).
+     - Runs ``backpressure`` and ``banks``; sign-off fault
+       ``stage_enables_delayed``; ``make check-gating`` clause on stage
+       registers in a stall
+   * - 21
+     - The host loads the cameras, sets ``run`` and pulses ``rst_core_n``.
+       A camera field gate that opens during the reset loads the host
+       port's last word (``0x00000001`` from the ``CTRL.run`` write) into
+       all 24 fields, which the interface keeps across the compute reset.
+     - high
+     - Only gates whose registers all have a reset open during the compute
+       reset. The camera fields and capture rows open on their load alone.
+     - Runs ``reset_core`` and ``camera_write``; sign-off fault
+       ``camera_gates_open_on_reset``; ``make check-gating`` clause on
+       gates during the compute reset
+   * - 22
+     - Multiplier 0 ends a two-term chain of format S20 before a spare slot.
+       With the selects held, the spare cycle's sum is the accumulator plus
+       the held product, which saturates at 1.2 of the range although the
+       chain fits, and the flag collector raises a Jacobian flag.
+     - medium
+     - The stage-3 flag select is 0 in an unused or not-live slot, and a
+       select is held only where every consumer sits behind the same gate.
+     - ``make check-flag-case`` (27 observations whose chains end near the
+       saturation bound before a spare or foreign slot, against the model);
+       ``make check-gating`` clause on the flag select
+   * - 23
+     - Summed from release 1.2's record, idle keeps the tree up to the
+       gates, the gates, the slot counters, the ungated control registers
+       and about 1.8 mW of decode registers, 15 to 16 mW against 15 mW.
+     - medium
+     - The decode registers stop while no live bit is set. The baseline's
+       idle power is measured first and broken down, and the tree up to the
+       gates is designed with idle power in view.
+     - ``make power-idle`` on the baseline and on release 1.3 (Inverell-RJA
+       Runs, release 1.3)
