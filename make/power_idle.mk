@@ -49,6 +49,15 @@ power-workload-check:
 	  --signoff-report $(POWER_WORKLOAD_REPORT) --gap-percent $(POWER_WORKLOAD_GAP) \
 	  $(POWER_LAYOUT) --out $(POWER_IDLE_OUT)/workload
 
+# The workload's compute phase alone, from the end of its table loads to the
+# end of the run; a figure of the record, compared with nothing
+POWER_BUSY_FROM_NS ?= 192000
+
+power-workload-busy:
+	@mkdir -p $(POWER_IDLE_OUT)
+	@$(PYTHON_EXE) scripts/power_idle.py --test workload $(POWER_NETLIST) --bench $(POWER_WORKLOAD_BENCH) \
+	  --workload-from-ns $(POWER_BUSY_FROM_NS) $(POWER_LAYOUT) --out $(POWER_IDLE_OUT)/workload_busy
+
 # ----------------------------------------------------------------------------
 # Bad input
 # ----------------------------------------------------------------------------
@@ -63,4 +72,4 @@ check-power-idle-case:
 
 CHECKS += power-idle check-power-idle-case
 
-.PHONY: power-idle power-workload-check check-power-idle-case
+.PHONY: power-idle power-workload-check power-workload-busy check-power-idle-case

@@ -59,7 +59,7 @@ def simulate(args, out):
         start_ps = int(round(args.from_ns * 1000))
     else:
         plusargs = ["+test=workload", "+period_ns=%g" % CORE_PERIOD_NS]
-        start_ps = 0
+        start_ps = int(round(args.workload_from_ns * 1000)) if args.workload_from_ns else 0
     words = command_words(args.simulator, top=test["top"], files=args.models + [args.netlist] + args.bench,
                           plusargs=plusargs, activity=activity, scope=test["scope"], **{"from": str(start_ps)})
     if os.path.exists(activity):
@@ -593,6 +593,8 @@ def main():
     parser.add_argument("--group", action="append", default=[])
     parser.add_argument("--from-ns", type=float, default=230000.0)
     parser.add_argument("--idle-cycles", type=int, default=2400)
+    parser.add_argument("--workload-from-ns", type=float,
+                        help="start of the workload's activity, for its compute phase alone")
     parser.add_argument("--observations", type=int, default=8)
     parser.add_argument("--activity", help="activity file of an earlier run, in place of the simulation")
     parser.add_argument("--simulation-log", help="log of that run")
