@@ -184,8 +184,11 @@ for key in ("cell_area_um2", "macro_area_um2", "core_area_um2"):
     if key not in figures:
         sys.exit(f"check_floorplan: {area_report} holds no {key}")
 start = (figures["cell_area_um2"] + figures["macro_area_um2"]) / (core_width * core_height)
-if abs(start - utilization) > 0.005:
-    fail(f"starting utilization {start:.3f}, planned {utilization}")
+# The outline was frozen at 54%; a later netlist may start lower in it, down
+# to the floor the settings give, and never higher
+floor = setting("start_utilization_floor")
+if start > utilization + 0.005 or start < floor:
+    fail(f"starting utilization {start:.3f}, planned {utilization} and at least {floor}")
 if abs(core_width * core_height - figures["core_area_um2"]) > 1.0:
     fail(f"core of {core_width:.2f} x {core_height:.2f} um differs from the floorplan's {figures['core_area_um2']:.0f} um2")
 if abs(core_width / core_height - aspect) > 0.02 * aspect:

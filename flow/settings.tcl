@@ -57,6 +57,12 @@ set aspect_ratio       4.0
 set frozen_rows        253
 set frozen_sites       7955
 
+# Release 1.3's gated banks replaced about 3,100 hold multiplexers, so its
+# netlist starts at 52.8% in the frozen outline (1,364,296 um2 of cells with
+# scan flops). A start below this floor would mean a netlist that lost
+# function, which the outline must not hide.
+set start_utilization_floor 0.52
+
 # Whole sites across and whole rows up
 set core_margin_x      10.08
 set core_margin_y      11.34
