@@ -1,6 +1,6 @@
 # ============================================================================
 # proofs.mk
-# Formal proofs of unreachable arbiter branches
+# Formal proofs on the bank arbiter
 # ============================================================================
 
 PROOF_OUT  ?= $(BUILD)/proofs
@@ -14,9 +14,14 @@ check-arbiter-proof:
 	  || { tail -5 $(PROOF_OUT)/prove.log; echo "FAIL check-arbiter-proof: no proof"; exit 1; }
 	@grep -q "successful proof by k-induction" $(PROOF_OUT)/prove.log \
 	  || { echo "FAIL check-arbiter-proof: the run ended without a proof"; exit 1; }
-	@echo "check-arbiter-proof: both arbiter branches are unreachable (k-induction)"
+	@echo "check-arbiter-proof: both arbiter branches are unreachable and every lane grant serves its own fetch (k-induction)"
 
-# Lanes that request every 6 cycles, and a start from any state, must fail
+MUTANT_PATCH    = tests/cases/arbiter_requests/request_every_cycle.patch
+MUTANT_TREE     = $(PROOF_OUT)/request_every_cycle_tree
+MUTANT_EXPECTED = tests/cases/arbiter_branches/expected.txt
+
+# Lanes that request every 6 cycles, a start from any state, and lane 1's
+# request registers loading in every cycle must fail
 check-arbiter-proof-case:
 	@mkdir -p $(PROOF_OUT)
 	@for task in fast_lanes no_reset; do \
@@ -27,7 +32,31 @@ check-arbiter-proof-case:
 	  grep -q "Assert failed" $(PROOF_OUT)/$$task.log \
 	    || { echo "FAIL check-arbiter-proof-case: task $$task ended without a failed assertion"; exit 1; }; \
 	done
-	@echo "check-arbiter-proof-case: both bad tasks fail as expected"
+
+	@rm -rf $(PROOF_OUT)/request_every_cycle_clean
+	@sby -f -d $(PROOF_OUT)/request_every_cycle_clean $(PROOF_FILE) request_every_cycle \
+	  > $(PROOF_OUT)/request_every_cycle_clean.log 2>&1 \
+	  || { tail -5 $(PROOF_OUT)/request_every_cycle_clean.log; \
+	       echo "FAIL check-arbiter-proof-case: task request_every_cycle fails on rtl/"; exit 1; }
+
+	@rm -rf $(MUTANT_TREE) $(PROOF_OUT)/request_every_cycle
+	@mkdir -p $(MUTANT_TREE)/tests/cases
+	@cp -r rtl $(MUTANT_TREE)/rtl
+	@cp -r tests/cases/arbiter_branches $(MUTANT_TREE)/tests/cases/
+	@patch -p1 -s -f -d $(MUTANT_TREE) < $(MUTANT_PATCH) \
+	  || { echo "FAIL check-arbiter-proof-case: $(MUTANT_PATCH) does not apply to rtl/"; exit 1; }
+	@if (cd $(MUTANT_TREE) && sby -f -d $(abspath $(PROOF_OUT))/request_every_cycle $(PROOF_FILE) request_every_cycle) \
+	  > $(PROOF_OUT)/request_every_cycle.log 2>&1; then \
+	  echo "FAIL check-arbiter-proof-case: task request_every_cycle passed on $(MUTANT_PATCH)"; exit 1; \
+	fi
+
+	@expected="$$(sed -n 's/^request_every_cycle.patch: //p' $(MUTANT_EXPECTED))"; \
+	test -n "$$expected" \
+	  || { echo "FAIL check-arbiter-proof-case: no request_every_cycle.patch line in $(MUTANT_EXPECTED)"; exit 1; }; \
+	grep -qF "$$expected" $(PROOF_OUT)/request_every_cycle.log \
+	  || { grep "failed assertion" $(PROOF_OUT)/request_every_cycle.log; \
+	       echo "FAIL check-arbiter-proof-case: $(MUTANT_PATCH) did not fail with: $$expected"; exit 1; }
+	@echo "check-arbiter-proof-case: the three bad inputs fail as expected"
 
 CHECKS += check-arbiter-proof check-arbiter-proof-case
 

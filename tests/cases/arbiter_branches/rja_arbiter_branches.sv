@@ -8,7 +8,9 @@ module rja_arbiter_branches
 #(
   parameter int REQUEST_GAP    = 16,
   parameter bit START_IN_RESET = 1,
-  parameter bit CHECK_CONFLICT = 1
+  parameter bit CHECK_CONFLICT = 1,
+  parameter bit CHECK_REQUESTS = 1,
+  parameter bit HOLD_FIFO_HEAD = 0
 ) (
   input logic                clk,
   input logic                rst_n,
@@ -87,17 +89,21 @@ module rja_arbiter_branches
   // Legal inputs
   // ==========================================================================
 
-  logic       started = 1'b0;
-  logic [4:0] since [2];
-  logic       host_held;
-  logic [1:0] held_bank;
+  logic                started = 1'b0;
+  logic [4:0]          since [2];
+  logic                host_held;
+  logic [1:0]          held_bank;
+  logic                row_was_taken;
+  logic [OBS_BITS-1:0] last_fifo_q;
 
   // A lane that has never requested may do so at once, since the lanes can
   // take any phase after stalls.
   always_ff @(posedge clk) begin
-    started   <= 1'b1;
-    host_held <= host_req & ~host_grant;
-    held_bank <= host_bank;
+    started       <= 1'b1;
+    host_held     <= host_req & ~host_grant;
+    held_bank     <= host_bank;
+    row_was_taken <= |fetch_load;
+    last_fifo_q   <= fifo_q;
     for (int lane = 0; lane < 2; lane++) begin
       if (!started) begin
         since[lane] <= '1;
@@ -120,6 +126,12 @@ module rja_arbiter_branches
       if (host_held) begin
         assume (host_req && host_bank == held_bank);
       end
+      // The FIFO's capture row shows the head entry, which moves only after
+      // a take. The proof leaves the row free, while a failing task can hold
+      // it so that its trace shows only rows the FIFO can present.
+      if (HOLD_FIFO_HEAD && !row_was_taken) begin
+        assume (fifo_q == last_fifo_q);
+      end
     end
   end
 
@@ -134,6 +146,71 @@ module rja_arbiter_branches
       end
       assert (!(u_bank_arbiter.host_take[BANK_LMK0] && |u_bank_arbiter.lane_cand[BANK_LMK0]));
       assert (!(u_bank_arbiter.host_take[BANK_LMK1] && |u_bank_arbiter.lane_cand[BANK_LMK1]));
+    end
+  end
+
+  // ==========================================================================
+  // Requests served from the observation taken
+  // ==========================================================================
+
+  logic [1:0][6:0]  taken_keyframe;
+  logic [1:0][8:0]  taken_landmark;
+  logic [BANKS-1:0] grant;
+  logic [BANKS-1:0] grant_lane;
+  logic [1:0][2:0]  pose_words;
+  logic [1:0][7:0]  pose_expect;
+  logic [1:0]       lmk_due;
+  logic [1:0][7:0]  lmk_expect;
+
+  assign grant      = u_bank_arbiter.lane_start;
+  assign grant_lane = u_bank_arbiter.start_lane;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (fetch_load[lane]) begin
+        taken_keyframe[lane] <= fetch_keyframe;
+        taken_landmark[lane] <= fetch_landmark;
+      end
+    end
+  end
+
+  // Bank cycles still due for each grant
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (!rst_n) begin
+        pose_words[b] <= '0;
+      end else if (grant[BANK_POSE0 + b]) begin
+        pose_words[b]  <= 3'(POSE_WORDS);
+        pose_expect[b] <= {taken_keyframe[grant_lane[BANK_POSE0 + b]][6:1], 2'd0};
+      end else if (pose_words[b] != '0) begin
+        pose_words[b]  <= pose_words[b] - 3'd1;
+        pose_expect[b] <= pose_expect[b] + 8'd1;
+      end
+      lmk_due[b]    <= rst_n & grant[BANK_LMK0 + b];
+      lmk_expect[b] <= taken_landmark[grant_lane[BANK_LMK0 + b]][8:1];
+    end
+  end
+
+  // The bank of a grant is checked in its own cycle, and the read at the pins
+  // in each cycle that follows it, so that a host cycle inside a fetch fails.
+  always_comb begin
+    if (rst_n && CHECK_REQUESTS) begin
+      for (int b = 0; b < 2; b++) begin
+        if (grant[BANK_POSE0 + b]) begin
+          assert (taken_keyframe[grant_lane[BANK_POSE0 + b]][0] == b[0]);
+        end
+        if (grant[BANK_LMK0 + b]) begin
+          assert (taken_landmark[grant_lane[BANK_LMK0 + b]][0] == b[0]);
+        end
+        if (pose_words[b] != '0) begin
+          assert (bank_men[BANK_POSE0 + b] && bank_ren[BANK_POSE0 + b] && !bank_wen[BANK_POSE0 + b]
+                  && bank_addr[BANK_POSE0 + b] == pose_expect[b]);
+        end
+        if (lmk_due[b]) begin
+          assert (bank_men[BANK_LMK0 + b] && bank_ren[BANK_LMK0 + b] && !bank_wen[BANK_LMK0 + b]
+                  && bank_addr[BANK_LMK0 + b] == lmk_expect[b]);
+        end
+      end
     end
   end
 
