@@ -13,11 +13,9 @@ figure below comes from the run named in section 9.
 1 Views
 -------
 
-``make signoff`` builds every view of release 1.2 from a clean checkout of
-this repository into ``build/eco/flow/handoff`` (``make eco-handoff`` alone
-builds them; ``make handoff`` builds release 1.1's into
-``build/flow/handoff``). None of them is
-kept in the repository. ``MANIFEST.csv`` in that folder lists each file with
+``make signoff`` builds every view of release 1.3 from a clean checkout of
+this repository into ``build/flow/handoff`` (``make handoff`` alone builds
+them). None of them is kept in the repository. ``MANIFEST.csv`` in that folder lists each file with
 its size, SHA-256 and the commit that it was built from. The views are
 listed in the following table.
 
@@ -69,19 +67,18 @@ constraints in their setup and hold tables but not in their delay arcs,
 which the chip derates as it does any cell. The block's figure of a port is
 its worst over every path group, so that a port whose paths end at reset
 pins and at data pins is held to the worse of both. ``rst_core_n`` has no
-clocked budget and is not compared. The largest differences of run 34,
+clocked budget and is not compared. The largest differences of run 41,
 view less block, are listed in the following table; every figure is within
-its tolerance. ``rst_fabric_n`` agrees within 0.1 ps at every corner (setup
-1.811 ns and hold 0.167 ns against ``clk_fabric`` at the slow corner). The
-largest clock-to-output difference, 8.3 ps (``res_data[107]``, slow), is
-small because every output has a buffer of its own beside its pin.
+its tolerance. The largest clock-to-output difference, 8.3 ps
+(``scan_out[6]``, slow), is small because every output has a buffer of its
+own beside its pin.
 
 ======  ===============  ===============  ===================  ===================
 Corner  Setup            Hold             Clock-to-out, late   Clock-to-out, early
 ======  ===============  ===============  ===================  ===================
-slow    -0.3 ps          -0.1 ps          -8.2 ps              -8.3 ps
-typ     -0.4 ps          -0.0 ps          -4.6 ps              -4.8 ps
-fast    -0.4 ps          +0.1 ps          -2.3 ps              -3.0 ps
+slow    +4.4 ps          +0.2 ps          -6.1 ps              -8.3 ps
+typ     +4.2 ps          +0.3 ps          -3.6 ps              -4.6 ps
+fast    +2.2 ps          +0.3 ps          -2.7 ps              -3.1 ps
 ======  ===============  ===============  ===================  ===================
 
 1.1 Erratum: the views of release 1.0
@@ -221,6 +218,74 @@ clock-to-output by up to 48 ps at the slow corner (``res_data[113]``, where
 rerouted neighbours changed its wires), so chip-level timing against the AHB
 ports and the result link must be done again with the 1.2 views.
 
+1.3 View changes from release 1.2 to release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views of release 1.3 come from a new layout (run 41) of the gated
+design, with a new synthesis, placement, clock tree and repair, so every
+figure moved. A chip timed with the 1.2 views must be timed again with the
+1.3 views. The largest change of each figure, new less old, is listed in
+the following tables, which ``scripts/view_changes.py`` printed (at an
+input and clock slew of 0.0966 ns and an output load of 15 fF). "Moved"
+counts the figures that changed by more than 10 ps. The first table covers
+every pin; the second leaves out the AHB pins.
+
+======  ========================  ========  ========  ====================================  ========  ========  =========
+Corner  Figure                    Figures   Moved     Largest change at                     1.2 ns    1.3 ns    Change
+======  ========================  ========  ========  ====================================  ========  ========  =========
+slow    input setup               68        67        ``ahb_haddr[13]`` (clk_fabric)        7.847     4.710     -3137 ps
+slow    input hold                66        63        ``ahb_hwdata[12]`` (clk_fabric)       -1.233    0.192     +1425 ps
+slow    clock-to-output, late     236       232       ``res_data[185]`` (clk_core)          3.928     2.900     -1028 ps
+slow    clock-to-output, early    236       229       ``res_data[134]`` (clk_core)          3.132     3.995     +863 ps
+slow    clock insertion, late     2         1         ``clk_core``                          2.174     2.298     +124 ps
+slow    clock insertion, early    2         2         ``clk_core``                          1.890     2.020     +130 ps
+typ     input setup               68        65        ``ahb_haddr[13]`` (clk_fabric)        4.629     2.863     -1767 ps
+typ     input hold                66        61        ``ahb_hwdata[12]`` (clk_fabric)       -0.630    0.170     +800 ps
+typ     clock-to-output, late     236       220       ``res_data[134]`` (clk_core)          2.038     2.625     +586 ps
+typ     clock-to-output, early    236       224       ``res_data[134]`` (clk_core)          1.945     2.439     +494 ps
+typ     clock insertion, late     2         1         ``clk_core``                          1.404     1.475     +71 ps
+typ     clock insertion, early    2         2         ``clk_core``                          1.230     1.312     +82 ps
+fast    input setup               68        67        ``ahb_haddr[13]`` (clk_fabric)        2.857     1.802     -1055 ps
+fast    input hold                66        59        ``ahb_hwdata[12]`` (clk_fabric)       -0.316    0.139     +454 ps
+fast    clock-to-output, late     236       226       ``res_data[134]`` (clk_core)          1.327     1.691     +365 ps
+fast    clock-to-output, early    236       217       ``res_data[134]`` (clk_core)          1.274     1.595     +320 ps
+fast    clock insertion, late     2         2         ``clk_core``                          0.951     1.009     +59 ps
+fast    clock insertion, early    2         2         ``clk_core``                          0.837     0.902     +65 ps
+======  ========================  ========  ========  ====================================  ========  ========  =========
+
+======  ========================  ========  ========  ====================================  ========  ========  =========
+Corner  Figure                    Figures   Moved     Largest change at                     1.2 ns    1.3 ns    Change
+======  ========================  ========  ========  ====================================  ========  ========  =========
+slow    input setup               15        15        ``rst_fabric_n`` (clk_fabric)         1.811     0.574     -1237 ps
+slow    input hold                13        13        ``scan_in[0]`` (clk_fabric)           -1.559    -0.411    +1148 ps
+slow    clock-to-output, late     202       201       ``res_data[185]`` (clk_core)          3.928     2.900     -1028 ps
+slow    clock-to-output, early    202       198       ``res_data[134]`` (clk_core)          3.132     3.995     +863 ps
+slow    clock insertion, late     2         1         ``clk_core``                          2.174     2.298     +124 ps
+slow    clock insertion, early    2         2         ``clk_core``                          1.890     2.020     +130 ps
+typ     input setup               15        13        ``rst_fabric_n`` (clk_fabric)         1.143     0.388     -754 ps
+typ     input hold                13        13        ``scan_in[0]`` (clk_fabric)           -0.814    -0.186    +628 ps
+typ     clock-to-output, late     202       193       ``res_data[134]`` (clk_core)          2.038     2.625     +586 ps
+typ     clock-to-output, early    202       197       ``res_data[134]`` (clk_core)          1.945     2.439     +494 ps
+typ     clock insertion, late     2         1         ``clk_core``                          1.404     1.475     +71 ps
+typ     clock insertion, early    2         2         ``clk_core``                          1.230     1.312     +82 ps
+fast    input setup               15        15        ``res_ready`` (clk_core)              0.511     0.009     -502 ps
+fast    input hold                13        11        ``scan_in[0]`` (clk_fabric)           -0.430    -0.086    +344 ps
+fast    clock-to-output, late     202       196       ``res_data[134]`` (clk_core)          1.327     1.691     +365 ps
+fast    clock-to-output, early    202       188       ``res_data[134]`` (clk_core)          1.274     1.595     +320 ps
+fast    clock insertion, late     2         2         ``clk_core``                          0.951     1.009     +59 ps
+fast    clock insertion, early    2         2         ``clk_core``                          0.837     0.902     +65 ps
+======  ========================  ========  ========  ====================================  ========  ========  =========
+
+The AHB inputs ask up to 3.1 ns less setup and 1.4 ns more hold than in
+release 1.2, since their cones come from one synthesis again, as in release
+1.1. The result link's outputs come from the output register behind its own
+gate and tree: their clock-to-output moved by up to -1.03 ns (late) and
++0.86 ns (early) at the slow corner, within the 3.0 ns output budget. The
+insertion of ``clk_core`` is up to 0.13 ns later at the slow corner.
+``res_ready`` asks 0.50 ns less setup at the fast corner. Chip-level timing
+against the AHB ports and the result link must be done again with the 1.3
+views.
+
 2 Outline and pins
 ------------------
 
@@ -270,18 +335,36 @@ wide at a pitch of 50.4 um across the whole height, which the chip grid must
 join from TopMetal2. The chip grid must cross every strap of each net with
 at least two TopMetal2 straps, at a quarter and at three quarters of the
 block height (near y = 245 um and y = 734 um), with vias at every crossing.
-Run 34 measured the block's static drop with exactly these
+Run 41 measured the block's static drop with exactly these
 crossings as ideal feed points (150 on ``VDD`` and 152 on ``VSS``). The
-figures are listed in the following table.
+figures are listed in the following table; the power figures rest on the
+typical corner alone and are estimates (Inverell-RJA Runs, power of release
+1.3).
 
-==================================  =============  ===========
-Item                                Value          Run
-==================================  =============  ===========
-Power, typical corner, workload     87.4 mW        sign-off
-of which clock network              24.4 mW        sign-off
-Static drop, ``VDD``                0.066%         sign-off
-Static drop, ``VSS``                0.052%         sign-off
-==================================  =============  ===========
+=========================================  =============  ==========================
+Item                                       Value          Run
+=========================================  =============  ==========================
+Power, typical corner, workload test       34.7 mW        sign-off
+of which clock network                     8.6 mW         sign-off
+of which registers                         17.6 mW        sign-off
+of which combinational logic               7.6 mW         sign-off
+of which SRAM macros                       0.9 mW         sign-off
+Power, compute phase of the workload       82.4 mW        ``make power-workload-busy``
+Power, idle, both clocks running           13.4 mW        ``make power-idle``
+of which clock network                     5.7 mW         ``make power-idle``
+of which registers                         6.6 mW         ``make power-idle``
+of which combinational logic               1.1 mW         ``make power-idle``
+Static drop, worst rail                    0.038%         sign-off
+=========================================  =============  ==========================
+
+The workload test loads the cameras and both tables for about two thirds of
+its run before it writes 1,000 observations, so its figure lies far below
+the compute phase's, which a chip's power budget for sustained work should
+take. Idle means both clocks at their periods, tables and cameras loaded,
+``run`` set, the FIFO empty and the last result gone; only the slot
+counters, live bits and advance enables of the lanes, the tree up to the
+gates and about 700 ungated control registers are clocked then. Release 1.2
+drew 87.4 mW on the workload test and about as much idle.
 
 The limit of 3% per rail is shared with the chip grid, whose drop adds to
 the block's, so the chip's share is 3% less the block's figure.
@@ -297,17 +380,17 @@ the two lanes and the centre column (Inverell-RJA Specification, section
 routed layout with the parasitics of each corner and nominal delays, are
 listed in the following table (``make check-clocks``). The targets of the
 specification's section 8.1 are met. Sign-off gives a mean insertion of
-2.077 ns and a spread of 0.205 ns at the slow corner, and a skew of
-0.065 ns among the port registers, in agreement with the table. The timing views include the insertion
+2.262 ns and a spread of 0.223 ns at the slow corner, and a skew of
+0.084 ns among the port registers, in agreement with the table. The timing views include the insertion
 delay.
 
 ==============  ======  ===================  ===================  =============
 Clock           Corner  Insertion, mean      Insertion, range     Skew
 ==============  ======  ===================  ===================  =============
-``clk_core``    slow    2.082 ns             1.970 to 2.178 ns    0.207 ns
-``clk_core``    fast    0.890 ns             0.838 to 0.934 ns    0.096 ns
-``clk_fabric``  slow    1.145 ns             1.118 to 1.186 ns    0.069 ns
-``clk_fabric``  fast    0.498 ns             0.488 to 0.510 ns    0.022 ns
+``clk_core``    slow    2.268 ns             2.146 to 2.371 ns    0.225 ns
+``clk_core``    fast    0.974 ns             0.916 to 1.009 ns    0.093 ns
+``clk_fabric``  slow    1.145 ns             1.135 to 1.159 ns    0.024 ns
+``clk_fabric``  fast    0.477 ns             0.469 to 0.487 ns    0.018 ns
 ==============  ======  ===================  ===================  =============
 
 The block's port budgets are counted from the mean arrival of its own clock
@@ -324,24 +407,25 @@ Result link           ``clk_core``     3.0 ns
 ====================  ===============  =============================
 
 The constraints assume a driver of the strength of ``sg13g2_buf_4`` on every
-input and 15 fF on every output. The worst slack of run 34 over
+input and 15 fF on every output. The worst slack of run 41 over
 all path groups is listed in the following table. The worst setup slack in
-func at the slow corner is that of ``clk_core``, +0.349 ns, and that of
-``clk_fabric`` +0.542 ns, on the AHB address phase into the FIFO's free
-count (+3.598 ns in release 1.1); the recovery checks read +4.496 ns and
-the removal checks +0.745 ns (+0.260 ns at the fast corner). The SRAM data, address and enable pins get hold margin of
-their own in the repair, and sign-off's worst hold path at the fast corner,
-+0.117 ns, ends at no SRAM pin.
+func at the slow corner is that of ``clk_core``, +0.465 ns, and that of
+``clk_fabric`` +3.312 ns; the recovery checks read +4.224 ns and the
+removal checks +0.695 ns (+0.240 ns at the fast corner). The SRAM data,
+address and enable pins get hold margin of their own in the repair, and
+sign-off's worst hold path at the fast corner, +0.097 ns, runs from
+``scan_in[1]`` to the first flop of its chain; no SRAM pin is among the
+worst hold paths, which reach +0.133 ns.
 
 =====  ======  ============  ============
 Mode   Corner  Setup         Hold
 =====  ======  ============  ============
-func   slow    +0.349 ns     +0.363 ns
-func   typ     +2.067 ns     +0.208 ns
-func   fast    +2.822 ns     +0.117 ns
-shift  slow    +5.730 ns     +0.363 ns
-shift  typ     +6.459 ns     +0.208 ns
-shift  fast    +6.866 ns     +0.117 ns
+func   slow    +0.465 ns     +0.375 ns
+func   typ     +2.601 ns     +0.218 ns
+func   fast    +3.240 ns     +0.097 ns
+shift  slow    +5.442 ns     +0.375 ns
+shift  typ     +6.293 ns     +0.218 ns
+shift  fast    +6.778 ns     +0.097 ns
 =====  ======  ============  ============
 
 5 Resets and start-up
@@ -366,10 +450,11 @@ stage of least delay per micron of 1,400 um (0.238 ns per mm, far-end slew
 its 97 loads in the fabric logic (89 reset pins) through six repeaters, its
 pin's buffer, the chain and a tree of three levels; ``rst_core_n`` crosses
 1.8 mm to its synchronizers through six, of which two are repair buffers on
-the wire from its pin's buffer to the chain. In release 1.2 the new cones of
-the clear sequence take tree nets with room and bring buffers of their own,
-so the deepest pins of ``rst_fabric_n`` and ``rst_core_n`` sit behind 9 and
-8 repeaters. The views include their delay.
+the wire from its pin's buffer to the chain. In release 1.3 no reset pin
+sits behind more than 6 repeaters (the flow's guard allows 12), and
+``scan_mode``, which selects the reset pins' source, gets the same chain of
+three ``sg13g2_buf_16`` behind its pin's buffer. The views include their
+delay.
 In run 22 the recovery and removal slack at the fabric reset pins, with the
 reset released at its budget of 10 ns and each corner's parasitics, are
 listed in the following table against run 21, whose fabric reset ran
@@ -389,7 +474,8 @@ the fast corner); run 21's gave 4.382 and -2.300 ns. Those of release 1.2
 (run 34) give 1.811 and 0.167 ns at the slow corner (0.747 and 0.025 ns at
 the fast corner), equal to the block's within 0.1 ps, since the pin now
 also raises the clear request and reaches the new reset pins of the clear
-sequence.
+sequence. Those of release 1.3 (run 41) give a setup of 0.574 ns at the
+slow corner.
 
 A reset of one domain empties the FIFO through the clear sequence of the
 interface document (section 6.2), which waits for both clocks and never ends
@@ -416,14 +502,14 @@ flops of each chain in shift order, from ``scan_in`` to ``scan_out``.
 =====  ===============  ======
 Chain  Clock            Flops
 =====  ===============  ======
-0      ``clk_fabric``   332
-1      ``clk_core``     1,890
-2      ``clk_core``     1,890
-3      ``clk_core``     1,890
-4      ``clk_core``     1,889
-5      ``clk_core``     1,890
-6      ``clk_core``     1,890
-7      ``clk_core``     1,890
+0      ``clk_fabric``   337
+1      ``clk_core``     1,897
+2      ``clk_core``     1,897
+3      ``clk_core``     1,897
+4      ``clk_core``     1,896
+5      ``clk_core``     1,897
+6      ``clk_core``     1,897
+7      ``clk_core``     1,897
 =====  ===============  ======
 
 In shift mode ``scan_en`` and ``scan_mode`` are 1, both clocks run at 20 MHz
@@ -469,22 +555,18 @@ The following limits of the layout concern the chip.
 - After a compute reset that ``clk_fabric`` slept through, the fabric side
   sees the reset 2 to 3 of its edges after the clock starts, and beats taken
   before then are emptied with the FIFO (section 5).
-- Sign-off's DRC ran without the kit's extra rules, which take over two
-  hours at this size. A separate run with them on release 1.1's layout found
-  no marker in any rule group (Inverell-RJA Runs, release 1.1); they were
-  not run on release 1.2's, and density was not checked there (section 7).
-- The AHB inputs ask up to 3.7 ns more setup than in release 1.1
-  (section 1.2), within their 10 ns budgets.
+- Sign-off's DRC ran without the kit's extra rules, which take about two
+  hours at this size. They run apart on the release GDS (Inverell-RJA Runs,
+  release 1.3, section 7), and density is not checked (section 7).
 - The port budgets of the hand-off SDC name clock pins inside the block,
   which a chip-level SDC must keep or replace by its own latency figures.
-- The views of releases 1.0 and 1.1 are superseded (sections 1.1 and 1.2).
+- The views of releases 1.0 to 1.2 are superseded (sections 1.1 to 1.3).
 
 9 Run
 -----
 
-The figures of this document come from the layout of release 1.2, the ECO
-of run 34 on release 1.1's layout (run 22, built from the flow of commit
-3093a39), its whole sign-off and ``make eco-check`` on it (Inverell-RJA
-Runs, run 34, and the record of release 1.2), where a section names release
-1.1's or an earlier run it is that run's. The densities of section 7 come
-from run 8.
+The figures of this document come from the layout of release 1.3, run 41
+(the layout of commit 06f48f1, byte-identical to run 40's), its whole
+sign-off and the project's checks on it, and its power runs (Inverell-RJA
+Runs, release 1.3). The densities of section 7 come from run 8, and the pin
+loads of section 2 from release 1.1's layout; neither was measured again.

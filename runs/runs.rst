@@ -10,7 +10,8 @@ resistance (``reset_trees.rst``). Sign-off figures are marked as such. Area is t
 area of the final database. Runs 26 to 38 are the ECO of release 1.2, which
 changes only the fabric logic and the reset control, so their figures on
 ``clk_core`` are release 1.1's; ``release_1_2.rst`` gives those of
-``clk_fabric``.
+``clk_fabric``. Runs 39 to 41 are release 1.3, a new layout of the merged
+RTL.
 
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
 Run    Record                      M   Stage         Setup ns   TNS ns     Hold ns   Overflow  DRC  Area um2
@@ -104,4 +105,12 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        bench case and fault)
 38     ``release_1_2_clear.rst``   4   DRC, extra    n/a        n/a        n/a       n/a       0    2,147,559
        (release 1.2 GDS)
+39     ``release_1_3.rst``         4   GDS, flow     +0.424     0          +0.106    2 tracks  n/a  2,136,738
+       (baseline, merged RTL)      4   sign-off      +0.320     0          +0.089    n/a       0    2,136,738
+                                                     (slew and
+                                                     record failed)
+40     ``release_1_3.rst``         4   GDS, flow     +0.576     0          +0.101    5 tracks  n/a  2,085,076
+       (gated design)              4   sign-off      +0.465     0          +0.097    n/a       0    2,085,076
+41     ``release_1_3.rst``         4   sign-off      +0.465     0          +0.097    n/a       0    2,085,076
+       (same DEF, record)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
