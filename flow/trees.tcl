@@ -258,6 +258,39 @@ proc flow_build_trees {} {
   puts "flow_build_trees: $count nets rebuilt"
 }
 
+# Chain of $reset_chain_buffer repeaters from a port's buffer to the centre
+# of its loads' points, at most $reset_chain_spacing apart: east at the
+# height of the buffer, then north or south. With lead 0 the first repeater
+# stands beside the buffer, with lead 1 the repeaters split the path evenly.
+# Returns the net that the last repeater drives, the stages and the length.
+proc flow_build_chain {prefix port_buffer start points lead} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$port_buffer getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [flow_tree_centre $points] x1 y1
+  set run  [expr {abs($x1 - $x0)}]
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {($run + $rise) / double($dbu)}]
+  set stages [expr {max(1, int(ceil($length / $::reset_chain_spacing)))}]
+  set driven $start
+  for {set index 0} {$index < $stages} {incr index} {
+    set along [expr {($index + $lead) * ($run + $rise) / double($stages + $lead)}]
+    if {$along <= $run} {
+      set point [list [expr {round($x0 + ($x1 >= $x0 ? 1 : -1) * $along)}] $y0]
+    } else {
+      set point [list $x1 [expr {round($y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run))}]]
+    }
+    set inst [flow_tree_cell $::reset_chain_buffer ${prefix}_chain_$index $point]
+    set next [odb::dbNet_create $block ${prefix}_chain_${index}_net]
+    [flow_tree_input $inst] connect $driven
+    [flow_tree_output $inst] connect $next
+    set driven $next
+  }
+  return [list $driven $stages $length]
+}
+
 # A reset that enters at a port crosses the strip from the west edge. Behind
 # the buffer at its pin it gets a chain of $reset_chain_buffer repeaters, at
 # most $reset_chain_spacing apart along the band (scripts/reset_chain.py
@@ -267,7 +300,6 @@ proc flow_build_trees {} {
 # drives the tree's root. Called after the ports' buffers are in place.
 proc flow_build_port_trees {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set count [expr {[info exists ::tree_count] ? $::tree_count : 0}]
   set built 0
   foreach name [flow_tree_roots 1] {
@@ -287,29 +319,7 @@ proc flow_build_port_trees {} {
     set all [concat $nodes0 $nodes1]
     if {![llength $all]} { error "flow_build_port_trees: [$bterm getName] has no loads" }
 
-    # Path from the port's buffer to the centre of the loads
-    set box [$port_buffer getBBox]
-    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [flow_tree_centre $all] x1 y1
-    set run  [expr {abs($x1 - $x0)}]
-    set rise [expr {abs($y1 - $y0)}]
-    set length [expr {($run + $rise) / double($dbu)}]
-    set stages [expr {max(1, int(ceil($length / $::reset_chain_spacing)))}]
-    set driven $start
-    for {set index 0} {$index < $stages} {incr index} {
-      set along [expr {$index * ($run + $rise) / double($stages)}]
-      if {$along <= $run} {
-        set point [list [expr {round($x0 + ($x1 >= $x0 ? 1 : -1) * $along)}] $y0]
-      } else {
-        set point [list $x1 [expr {round($y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run))}]]
-      }
-      set inst [flow_tree_cell $::reset_chain_buffer ${prefix}_chain_$index $point]
-      set next [odb::dbNet_create $block ${prefix}_chain_${index}_net]
-      [flow_tree_input $inst] connect $driven
-      [flow_tree_output $inst] connect $next
-      set driven $next
-    }
+    lassign [flow_build_chain $prefix $port_buffer $start $all 0] driven stages length
     puts [format "tree %s: chain of %d %s over %.0f um" $prefix $stages $::reset_chain_buffer $length]
     flow_tree_attach $prefix $driven $nodes0 $nodes1
     incr built
@@ -327,7 +337,6 @@ proc flow_build_port_trees {} {
 # inserted here where the port has none yet.
 proc flow_build_mode_chains {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach name $::mode_chain_ports {
     set bterm [$block findBTerm $name]
@@ -349,29 +358,8 @@ proc flow_build_mode_chains {} {
     }
     if {![llength $sinks]} { error "flow_build_mode_chains: $name has no loads" }
 
-    set box [$port_buffer getBBox]
-    set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [flow_tree_centre $points] x1 y1
-    set run  [expr {abs($x1 - $x0)}]
-    set rise [expr {abs($y1 - $y0)}]
-    set length [expr {($run + $rise) / double($dbu)}]
-    set stages [expr {max(1, int(ceil($length / $::reset_chain_spacing)))}]
     set prefix mode_tree[incr count]
-    set driven $start
-    for {set index 0} {$index < $stages} {incr index} {
-      set along [expr {($index + 1) * ($run + $rise) / double($stages + 1)}]
-      if {$along <= $run} {
-        set point [list [expr {round($x0 + ($x1 >= $x0 ? 1 : -1) * $along)}] $y0]
-      } else {
-        set point [list $x1 [expr {round($y0 + ($y1 >= $y0 ? 1 : -1) * ($along - $run))}]]
-      }
-      set inst [flow_tree_cell $::reset_chain_buffer ${prefix}_chain_$index $point]
-      set next [odb::dbNet_create $block ${prefix}_chain_${index}_net]
-      [flow_tree_input $inst] connect $driven
-      [flow_tree_output $inst] connect $next
-      set driven $next
-    }
+    lassign [flow_build_chain $prefix $port_buffer $start $points 1] driven stages length
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $driven
