@@ -8,6 +8,7 @@ FLAG_CASE_DIR      = tests/cases/flag_spare
 FLAG_CASE_BAD      = tests/cases/flag_spare_bad
 FLAG_CASE_VECTORS  = $(addprefix $(FLAG_CASE_DIR)/,cameras.hex poses.hex landmarks.hex obs.hex expect.hex count.hex)
 FLAG_CASE_HARNESS  = tb/rja_ahb_master.sv tb/rja_result_monitor.sv tb/rja_flag_case_tb.sv
+FLAG_CASE_INCLUDE  = tb/rja_harness_dut.svh
 
 # RTL of another tree with FLAG_CASE_RTL=TREE/rtl; its design.json lists the
 # files, and the logs are named after the tree
@@ -32,7 +33,7 @@ flag_case_sim = $(subst {top},rja_flag_case_tb,$(subst {files},$(FLAG_CASE_FILES
 check-flag-case:
 	@test -n "$(strip $(FLAG_CASE_RTL_FILES))" \
 	  || { echo "FAIL check-flag-case: no RTL files in $(FLAG_CASE_DESIGN)"; exit 1; }
-	@for file in $(FLAG_CASE_FILES) $(FLAG_CASE_VECTORS); do \
+	@for file in $(FLAG_CASE_FILES) $(FLAG_CASE_INCLUDE) $(FLAG_CASE_VECTORS); do \
 	  test -f $$file || { echo "FAIL check-flag-case: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(FLAG_CASE_OUT)

@@ -18,6 +18,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
 sys.path.insert(0, os.path.join(ROOT, "checks"))
 from check_common import CheckError, command_words, finish, main_guard, need_file, run
+from power_breakdown import format_table
 
 NAME = "power-idle"
 TIMER_SCRIPT = os.path.join(ROOT, "flow", "power_idle.tcl")
@@ -427,16 +428,6 @@ def gate_table(gates):
         rows.append((pattern, len(values), sum(pulse > 0.01 for _, pulse in values),
                      statistics.mean(duty for duty, _ in values), statistics.mean(pulse for _, pulse in values)))
     return rows
-
-
-def format_table(head, rows):
-    widths = [max(len(str(row[column])) for row in rows + [head]) for column in range(len(head))]
-    rule = "  ".join("=" * width for width in widths)
-
-    def line(values):
-        return "  ".join(str(value).ljust(width) for value, width in zip(values, widths)).rstrip()
-
-    return "\n".join([rule, line(head), rule] + [line(row) for row in rows] + [rule])
 
 
 # ----------------------------------------------------------------------------

@@ -15,7 +15,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 try:
     import unit_map
-    from power_breakdown import gating_cells
+    from power_breakdown import format_table, gating_cells
 except ImportError as error:
     print("FAIL tree-cells: no unit map (%s)" % error)
     sys.exit(1)
@@ -369,16 +369,6 @@ def read_power(path):
 # ----------------------------------------------------------------------------
 # Tables
 # ----------------------------------------------------------------------------
-
-def format_table(head, rows):
-    widths = [max(len(str(row[column])) for row in rows + [head]) for column in range(len(head))]
-    rule = "  ".join("=" * width for width in widths)
-
-    def line(values):
-        return "  ".join(str(value).ljust(width) for value, width in zip(values, widths)).rstrip()
-
-    return "\n".join([rule, line(head), rule] + [line(row) for row in rows] + [rule])
-
 
 def count(value):
     return "{:,}".format(int(value))

@@ -7,24 +7,14 @@
 
 module rja_idle_tb;
 
+  `include "rja_harness_dut.svh"
+
   // ==========================================================================
   // Settings
   // ==========================================================================
 
-  localparam real CORE_PERIOD   = 7.5;
-  localparam real FABRIC_PERIOD = 20.0;
-  localparam real CORE_PHASE    = 1.3;
-
-  localparam logic [13:0] ADDR_ID        = 14'h0000;
-  localparam logic [13:0] ADDR_CTRL      = 14'h0004;
-  localparam logic [13:0] ADDR_FIFO_STAT = 14'h0008;
-  localparam logic [13:0] ADDR_OBS_DONE  = 14'h000C;
-  localparam logic [13:0] ADDR_FIFO      = 14'h3000;
-  localparam logic [31:0] ID_VALUE       = 32'h524A_0001;
-
-  localparam logic [1:0] OKAY   = 2'd0;
-  localparam logic [1:0] NONSEQ = 2'b10;
-  localparam logic [1:0] SEQ    = 2'b11;
+  localparam logic [13:0] ADDR_ID  = 14'h0000;
+  localparam logic [31:0] ID_VALUE = 32'h524A_0001;
 
   localparam int MAX_OBSERVATIONS = 64;
 
@@ -39,96 +29,6 @@ module rja_idle_tb;
   int     idle_cycles  = 2400;
   real    idle_from_ns = 0.0;
   bit     all_tables   = 1;
-
-  // ==========================================================================
-  // Clocks, resets and pins
-  // ==========================================================================
-
-  logic   clk_core     = 1'b0;
-  logic   clk_fabric   = 1'b0;
-  longint core_cycle   = 0;
-  longint fabric_cycle = 0;
-
-  logic rst_core_n   = 1'b1;
-  logic rst_fabric_n = 1'b1;
-
-  initial begin
-    #(CORE_PHASE);
-    forever begin
-      core_cycle++;
-      clk_core = 1'b1;
-      #(CORE_PERIOD / 2.0);
-      clk_core = 1'b0;
-      #(CORE_PERIOD / 2.0);
-    end
-  end
-
-  initial begin
-    forever begin
-      #(FABRIC_PERIOD / 2.0);
-      fabric_cycle++;
-      clk_fabric = 1'b1;
-      #(FABRIC_PERIOD / 2.0);
-      clk_fabric = 1'b0;
-    end
-  end
-
-  logic         ahb_hsel;
-  logic [13:0]  ahb_haddr;
-  logic [1:0]   ahb_htrans;
-  logic         ahb_hwrite;
-  logic [2:0]   ahb_hsize;
-  logic [31:0]  ahb_hwdata;
-  logic         ahb_hready;
-  logic         ahb_hreadyout;
-  logic         ahb_hresp;
-  logic [31:0]  ahb_hrdata;
-  logic         res_valid;
-  logic         res_ready = 1'b1;
-  logic         res_last;
-  logic [191:0] res_data;
-  logic [7:0]   scan_out;
-
-  inverell_rja dut (
-    .clk_core      (clk_core),
-    .clk_fabric    (clk_fabric),
-    .rst_core_n    (rst_core_n),
-    .rst_fabric_n  (rst_fabric_n),
-    .scan_en       (1'b0),
-    .scan_mode     (1'b0),
-    .scan_in       (8'h00),
-    .scan_out      (scan_out),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
-    .res_valid     (res_valid),
-    .res_ready     (res_ready),
-    .res_last      (res_last),
-    .res_data      (res_data)
-  );
-
-  rja_ahb_master master (
-    .clk        (clk_fabric),
-    .rst_n      (rst_fabric_n),
-    .core_cycle (core_cycle),
-    .hsel       (ahb_hsel),
-    .haddr      (ahb_haddr),
-    .htrans     (ahb_htrans),
-    .hwrite     (ahb_hwrite),
-    .hsize      (ahb_hsize),
-    .hwdata     (ahb_hwdata),
-    .hready     (ahb_hready),
-    .hreadyout  (ahb_hreadyout),
-    .hresp      (ahb_hresp),
-    .hrdata     (ahb_hrdata)
-  );
 
   // ==========================================================================
   // Vectors
@@ -151,6 +51,8 @@ module rja_idle_tb;
   // ==========================================================================
   // Result link
   // ==========================================================================
+
+  assign res_ready = 1'b1;
 
   // Outputs are sampled at the falling edge, as the bench does
   logic [191:0] beat0;
@@ -246,23 +148,23 @@ module rja_idle_tb;
   task automatic load_cameras();
     for (int c = 0; c < 4; c++)
       for (int r = 0; r < 6; r++)
-        write_word(14'(32'h100 + 32 * c + 4 * r), cameras[6 * c + r], $sformatf("camera %0d register %0d", c, r));
+        write_word(camera_address(c, r), cameras[6 * c + r], $sformatf("camera %0d register %0d", c, r));
   endtask
 
   task automatic load_tables();
     bit keyframe_loaded [128];
     bit landmark_loaded [512];
     for (int i = 0; i < observations; i++) begin
-      keyframe_loaded[int'(entries[i][47:41])] = 1;
-      landmark_loaded[int'(entries[i][40:32])] = 1;
+      keyframe_loaded[keyframe_of(entries[i])] = 1;
+      landmark_loaded[landmark_of(entries[i])] = 1;
     end
     for (int k = 0; k < 128; k++)
       if (all_tables || keyframe_loaded[k])
         for (int w = 0; w < 4; w++)
-          write_table_word(14'(32'h1000 + 32 * k + 8 * w), poses[4 * k + w]);
+          write_table_word(pose_address(k, w), poses[4 * k + w]);
     for (int l = 0; l < 512; l++)
       if (all_tables || landmark_loaded[l])
-        write_table_word(14'(32'h2000 + 8 * l), landmarks[l]);
+        write_table_word(landmark_address(l), landmarks[l]);
   endtask
 
   // Bursts of four entries, each after FIFO_STAT shows a free burst
