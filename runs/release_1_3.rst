@@ -261,7 +261,44 @@ the 2.5 ns target, which release 1.3's tree meets.
 ----------
 
 Run 41, the whole sign-off in the working checkout, gave SIGNOFF PASS with
-the record renewed (section 5). The clean-clone ``make signoff`` of the
-release commit, ``signoff run signoff/inverell_rja.toml --release`` and
-the kit's extra DRC rules on the release GDS run after the release commit,
-and their verdicts are added to this section in the commit that follows it.
+the record renewed (section 5). The release commit 3bfb62c was then cloned
+with ``build/`` empty and the locked copy beside it (run 42), and its
+``make signoff`` (8 threads) rebuilt the layout: the final DEF is
+byte-identical to run 41's, and the GDS equal to it by ``strmcmp`` (the
+files differ only in their time stamps). Its sign-off gave::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 122 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inverell_rja: 31 passed; not applicable: frozen, rebuilt, levels
+
+and ``make check`` then ran to its end with every own check passing (scan
+shift, four-state reset, latency 66, stages, fanout, clocks, floorplan,
+views, hand-off SDC, feed points, coupling noise with a worst peak of
+0.265 of the supply, idle power 13.410 mW, the clock gating's 12 runs with
+every clause evaluated, the spare-slot flag case, the arbiter proof with
+the request property, the clear lemmas 7 of 7 and 30 of 30 twice, the reach
+cases and the FIFO offers) and every bad case failing as expected (24 of
+them, the nine planted forms of the gating among them). The log holds no
+failed target; the run took 69 minutes beside the ``--release`` run and the
+extra DRC rules. The 22 hand-off files match their manifest (commit
+3bfb62c).
+
+``signoff run signoff/inverell_rja.toml --release`` in the same clone gave
+SIGNOFF PASS (31 passed; not applicable: frozen, rebuilt, levels) in 30
+minutes, with faults 5 of 5 and record 18 of 18; the project's own pending
+row (the undecided proof of the clear) stays.
+
+The kit's extra DRC rules ran on the release GDS (run 43: a copy of the
+configuration with ``extra_rules = true``, the DRC check alone, on the GDS
+of run 41, equal to the clean clone's by ``strmcmp``). Eight of its nine
+groups have finished with no marker: front end (41 categories), back end
+(540), wells (9) and the extra groups 2 to 6 (1, 1, 1, 2 and 88
+categories). The first extra group was still running at this commit.
+
+``.ci/run`` on a clean clone of commit 32da9c0 with an empty home folder
+passed in 412 s, with only the extra DRC rules running beside it on one
+core: the lock, design, bench, coverage and mutant checks, the flow through
+placement with its constraint and floorplan checks, the equivalence of the
+placed netlist with the RTL (15 s and 2 s) and the early sign-off.

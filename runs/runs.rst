@@ -10,7 +10,7 @@ resistance (``reset_trees.rst``). Sign-off figures are marked as such. Area is t
 area of the final database. Runs 26 to 38 are the ECO of release 1.2, which
 changes only the fabric logic and the reset control, so their figures on
 ``clk_core`` are release 1.1's; ``release_1_2.rst`` gives those of
-``clk_fabric``. Runs 39 to 41 are release 1.3, a new layout of the merged
+``clk_fabric``. Runs 39 to 43 are release 1.3, a new layout of the merged
 RTL.
 
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
@@ -113,4 +113,8 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        (gated design)              4   sign-off      +0.465     0          +0.097    n/a       0    2,085,076
 41     ``release_1_3.rst``         4   sign-off      +0.465     0          +0.097    n/a       0    2,085,076
        (same DEF, record)
+42     ``release_1_3.rst``         4   sign-off      +0.465     0          +0.097    n/a       0    2,085,076
+       (clean clone of 3bfb62c)
+43     ``release_1_3.rst``         4   DRC, extra    n/a        n/a        n/a       n/a       0    2,085,076
+       (release 1.3 GDS)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
