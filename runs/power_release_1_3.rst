@@ -68,20 +68,20 @@ falls by 25.9 mW (24%), and idle by 87.1 mW (87%).
 
 The power of each group of units is listed in the following table (mW).
 
-=================  ========  ========  ========  ========  ========
-Group              Base      1.3       1.3       Base      1.3
-                   workload  workload  compute   idle      idle
-=================  ========  ========  ========  ========  ========
-Clock tree         22.526    7.885     13.774    22.756    5.129
-Lane 0 logic       10.005    6.414     13.773    13.279    2.878
-Lane 0 multipliers 11.715    4.908     14.579    15.772    0.134
-Lane 1 logic       9.960     6.436     13.794    13.160    2.905
-Lane 1 multipliers 11.696    4.835     14.355    15.485    0.153
-Centre column      16.510    2.086     3.117     17.738    1.456
-Fabric side        0.728     0.728     0.808     0.704     0.700
-SRAM wrappers      2.697     1.267     7.939     1.605     0.054
-Shared             0.105     0.114     0.215     0.000     0.000
-=================  ========  ========  ========  ========  ========
+==================  ========  ========  ========  ========  ========
+Group               Base      1.3       1.3       Base      1.3
+                    workload  workload  compute   idle      idle
+==================  ========  ========  ========  ========  ========
+Clock tree          22.526    7.885     13.774    22.756    5.129
+Lane 0 logic        10.005    6.414     13.773    13.279    2.878
+Lane 0 multipliers  11.715    4.908     14.579    15.772    0.134
+Lane 1 logic        9.960     6.436     13.794    13.160    2.905
+Lane 1 multipliers  11.696    4.835     14.355    15.485    0.153
+Centre column       16.510    2.086     3.117     17.738    1.456
+Fabric side         0.728     0.728     0.808     0.704     0.700
+SRAM wrappers       2.697     1.267     7.939     1.605     0.054
+Shared              0.105     0.114     0.215     0.000     0.000
+==================  ========  ========  ========  ========  ========
 
 The output queue, 9.2 mW of the baseline's workload and 10.3 mW of its
 idle power, falls to 0.3 mW and 0.001 mW behind its six gates. In idle,

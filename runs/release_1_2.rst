@@ -282,30 +282,30 @@ from sign-off's timing reports (worst slack of each path group in
 functional mode), the clock check and the sign-off figures of both
 releases.
 
-==============================  ==================  ==================
-Figure                          Release 1.1         Release 1.2
-==============================  ==================  ==================
-``clk_core`` setup, slow        +0.349 ns           +0.349 ns
-``clk_core`` setup, typ, fast   +2.074, +2.825 ns   +2.067, +2.822 ns
-``clk_core`` hold, slow, fast   +0.363, +0.117 ns   +0.363, +0.117 ns
-``clk_fabric`` setup, slow      +3.598 ns           +0.542 ns
-``clk_fabric`` setup, typ, fast +5.859, +7.152 ns   +4.109, +6.083 ns
-``clk_fabric`` hold, slow, fast +0.445, +0.153 ns   +0.480, +0.164 ns
-Recovery, slow, fast            +4.548, +6.116 ns   +4.496, +6.097 ns
-Removal, slow, fast             +0.697, +0.248 ns   +0.745, +0.260 ns
-Bounded crossings, slow         +4.628 ns           +4.477 ns
-Shift setup and hold, slow      +5.828, +0.363 ns   +5.730, +0.363 ns
-``clk_core`` insertion, slow    1.970 to 2.179 ns   1.970 to 2.178 ns
-``clk_core`` skew, slow, fast   0.209, 0.096 ns     0.207, 0.096 ns
-``clk_fabric`` insertion, slow  1.113 to 1.149 ns   1.118 to 1.186 ns
-``clk_fabric`` skew, slow, fast 0.036, 0.015 ns     0.069, 0.022 ns
-Static IR drop                  0.066%              0.066%
-Power, typical, workload        87.3 mW             87.4 mW
-Cell area                       1,580,422 um2       1,582,304 um2
-Cells (sign-off count)          70,693              70,761
-Deepest reset string            6                   9
-Worst coupling estimate         0.506               0.289
-==============================  ==================  ==================
+================================  ==================  ==================
+Figure                            Release 1.1         Release 1.2
+================================  ==================  ==================
+``clk_core`` setup, slow          +0.349 ns           +0.349 ns
+``clk_core`` setup, typ, fast     +2.074, +2.825 ns   +2.067, +2.822 ns
+``clk_core`` hold, slow, fast     +0.363, +0.117 ns   +0.363, +0.117 ns
+``clk_fabric`` setup, slow        +3.598 ns           +0.542 ns
+``clk_fabric`` setup, typ, fast   +5.859, +7.152 ns   +4.109, +6.083 ns
+``clk_fabric`` hold, slow, fast   +0.445, +0.153 ns   +0.480, +0.164 ns
+Recovery, slow, fast              +4.548, +6.116 ns   +4.496, +6.097 ns
+Removal, slow, fast               +0.697, +0.248 ns   +0.745, +0.260 ns
+Bounded crossings, slow           +4.628 ns           +4.477 ns
+Shift setup and hold, slow        +5.828, +0.363 ns   +5.730, +0.363 ns
+``clk_core`` insertion, slow      1.970 to 2.179 ns   1.970 to 2.178 ns
+``clk_core`` skew, slow, fast     0.209, 0.096 ns     0.207, 0.096 ns
+``clk_fabric`` insertion, slow    1.113 to 1.149 ns   1.118 to 1.186 ns
+``clk_fabric`` skew, slow, fast   0.036, 0.015 ns     0.069, 0.022 ns
+Static IR drop                    0.066%              0.066%
+Power, typical, workload          87.3 mW             87.4 mW
+Cell area                         1,580,422 um2       1,582,304 um2
+Cells (sign-off count)            70,693              70,761
+Deepest reset string              6                   9
+Worst coupling estimate           0.506               0.289
+================================  ==================  ==================
 
 The lanes, the compute clock tree and the result link are untouched, so
 their figures moved by less than 10 ps. The fabric clock's setup slack fell

@@ -107,8 +107,8 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        (release 1.2 GDS)
 39     ``release_1_3.rst``         4   GDS, flow     +0.424     0          +0.106    2 tracks  n/a  2,136,738
        (baseline, merged RTL)      4   sign-off      +0.320     0          +0.089    n/a       0    2,136,738
-                                                     (slew and
-                                                     record failed)
+       (sign-off failed on
+       slew and its record)
 40     ``release_1_3.rst``         4   GDS, flow     +0.576     0          +0.101    5 tracks  n/a  2,085,076
        (gated design)              4   sign-off      +0.465     0          +0.097    n/a       0    2,085,076
 41     ``release_1_3.rst``         4   sign-off      +0.465     0          +0.097    n/a       0    2,085,076
