@@ -292,10 +292,16 @@ row (the undecided proof of the clear) stays.
 
 The kit's extra DRC rules ran on the release GDS (run 43: a copy of the
 configuration with ``extra_rules = true``, the DRC check alone, on the GDS
-of run 41, equal to the clean clone's by ``strmcmp``). Eight of its nine
-groups have finished with no marker: front end (41 categories), back end
-(540), wells (9) and the extra groups 2 to 6 (1, 1, 1, 2 and 88
-categories). The first extra group was still running at this commit.
+of run 41, equal to the clean clone's by ``strmcmp``) to completion::
+
+    PASS  drc          3 of 3 items passed, 6452 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every group ended with no marker: front end (41 categories), back end
+(540), wells (9) and the six extra groups (179, 1, 1, 1, 2 and 88
+categories); the first extra group took 6,081 s of the run. The memories
+are the kit's black boxes, and density was not checked.
 
 ``.ci/run`` on a clean clone of commit 32da9c0 with an empty home folder
 passed in 412 s, with only the extra DRC rules running beside it on one
