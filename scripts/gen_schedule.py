@@ -1102,24 +1102,20 @@ def write_package(schedules, values, ops):
     emit("SHIFT_SOURCE [VARIANTS][MULT_MAX][SHIFT_SRC_MAX]", "int", per_mult("vs", lambda x: x[0], max_vs, 0))
     emit("SHIFT_OFFSET [VARIANTS][MULT_MAX][SHIFT_SRC_MAX]", "int", per_mult("vs", lambda x: x[1], max_vs, 0))
 
+    # ----- tables of every variant, multiplier and slot
+    def slot_grid(value, idle):
+        """value(v, s, m, slot) where the multiplier and slot exist, else idle."""
+        return [[[value(v, s, m, slot) if m < s.mults and slot < s.ii else idle
+                  for slot in range(max_ii)]
+                 for m in range(max_m)]
+                for v, s in enumerate(schedules)]
+
     # ----- slot tables keyed by the slot counter value that loads each stage
     def slot_table(field, stage, convert):
         """A stage register used in the cycle of issue slot i + stage - 1 is
         loaded from the entry at slot counter value i + stage - 2."""
-        data = []
-        for v, s in enumerate(schedules):
-            rows = []
-            for m in range(max_m):
-                row = []
-                for slot in range(max_ii):
-                    if m < s.mults and slot < s.ii:
-                        issue = (slot + 2 - stage) % s.ii
-                        row.append(convert(tables[v][m][issue][field]))
-                    else:
-                        row.append(convert(IDLE_SLOT[field]))
-                rows.append(row)
-            data.append(rows)
-        return data
+        return slot_grid(lambda v, s, m, slot: convert(tables[v][m][(slot + 2 - stage) % s.ii][field]),
+                         convert(IDLE_SLOT[field]))
 
     hexmask = lambda bits: (lambda x: "%d'h%x" % (bits, hot_mask(x)))
     w("  // Slot tables: the entry at slot counter value s is loaded into the stage")
@@ -1164,19 +1160,7 @@ def write_package(schedules, values, ops):
     issue = [issue_tables(s) for s in schedules]
 
     def per_slot(pick, convert):
-        data = []
-        for v, s in enumerate(schedules):
-            rows = []
-            for m in range(max_m):
-                row = []
-                for slot in range(max_ii):
-                    if m < s.mults and slot < s.ii:
-                        row.append(convert(pick(issue[v])[m][slot]))
-                    else:
-                        row.append(convert(0))
-                rows.append(row)
-            data.append(rows)
-        return data
+        return slot_grid(lambda v, s, m, slot: convert(pick(issue[v])[m][slot]), convert(0))
 
     w("  // Issue tables: the entry at slot s describes the product issued in that")
     w("  // slot, with the age in intervals of the observation it belongs to.")
