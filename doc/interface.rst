@@ -77,6 +77,7 @@ Offset   Name            Side  Access    Contents
                                          [8] sticky overflow (write 1 to clear),
                                          [16] FIFO clear in progress (section 6.2)
 0x00C    ``OBS_DONE``    core  RO        observations sent on the result link, modulo 2^32
+                                         (writes are ignored)
 0x100+   ``CAM`` *c*     core  RW        camera *c* parameters, 0x20 apart (table 2.2)
 =======  ==============  ====  ========  ==============================================
 
@@ -158,11 +159,11 @@ The FIFO holds 256 entries. The host writes it in bursts of eight beats (four
 entries), usually INCR8, although any sequence of low and high beats is
 accepted. ``FIFO_STAT`` reports the free space as floor(free entries / 4),
 computed from the read pointer as synchronized into the fabric clock, so it
-can be lower than the true space but never higher. A host that writes a burst
-only when this figure is at least 1 never overflows. This is the rule of the
-bitstream FIFO in An Implementation of a PCI Interface for H.264/AVC Encoder
-(section 3.2), whose master starts a burst of eight only while the free space
-exceeds one burst.
+can be lower than the true space but never higher. A held low beat is not
+counted. A host that writes a burst only when this figure is at least 1 never
+overflows. The bitstream FIFO in An Implementation of a PCI Interface for
+H.264/AVC Encoder (section 3.2) is more cautious: its master starts a burst
+of eight only while the free space exceeds one burst.
 
 Space is decided once per entry, on its low beat. The rules are these.
 
@@ -182,7 +183,7 @@ Space is decided once per entry, on its low beat. The rules are these.
 FIFO writes have no wait state. While a clear is in progress (``FIFO_STAT``
 bit 16, section 6.2), every FIFO beat is answered with ERROR and has no
 effect, and the free space reads 0. A read in the FIFO window is answered
-with ERROR.
+with ERROR and has no effect.
 
 3.3 Reading the FIFO
 ~~~~~~~~~~~~~~~~~~~~
@@ -192,6 +193,11 @@ next observation starts (section 5 of the specification), provided that
 ``CTRL.run`` is 1, the FIFO is not empty as seen through the synchronized
 write pointer and the lane has a free operand record. Entries are read in the
 order written. Which lane computes an observation is not visible at the ports.
+
+Where F is the ``clk_fabric`` edge that ends the address phase of an entry's
+high beat, the dispatcher can read the entry from the ``clk_core`` cycle that
+starts at the third ``clk_core`` edge after ``clk_fabric`` edge F + 2 (one
+``clk_core`` edge later where a synchronizer stage goes metastable).
 
 4 Formats
 ---------
@@ -410,7 +416,7 @@ fabric side sees a clear wanted until it accepts beats again (step 5), and
 from the first edge after the release of ``rst_fabric_n``. While it is 1,
 every access that needs the compute side or the FIFO (registers on the
 compute side, both tables and FIFO writes) is answered with a two-cycle
-ERROR response, and the free space in ``FIFO_STAT`` reads 0. A register or
+ERROR response and has no effect, and the free space in ``FIFO_STAT`` reads 0. A register or
 table access already waiting on the handshake when a compute reset is seen
 ends with ERROR the same way. Fabric-side registers (``ID`` and
 ``FIFO_STAT``) answer normally, from the first cycle after the release. A
@@ -427,8 +433,8 @@ compute reset does.
 With both clocks running at their stated periods, bit 16 falls and the FIFO
 accepts its first beat at most 13 ``clk_fabric`` edges and 9 ``clk_core``
 edges after the later release of the last reset, 328 ns at the nominal
-periods. Where that reset met a sequence already running, the running
-sequence ends first and a further one follows, so the bound is twice that,
+periods. Where that reset met a sequence already running, it is served by
+the running sequence or by a further one, so the bound is twice that,
 656 ns. The compute side accepts a request and offers entries before the
 fabric side, so the first observation written after bit 16 falls is read
 normally. While either clock is slow or stopped, the sequence waits for it.
@@ -488,6 +494,7 @@ Access in the first cycle after a reset        ``ID`` and ``FIFO_STAT`` answer O
 A compute-side register or table access holds HREADYOUT low from its data
 phase until the acknowledge returns through the synchronizer: about 2
 ``clk_fabric`` cycles for the request to cross, up to 9 ``clk_core`` cycles
-for a bank cycle, and 2 ``clk_fabric`` cycles for the acknowledge. An ERROR
-response takes two cycles, with HREADYOUT low in the first, as AHB-Lite
+for a bank cycle, and 2 ``clk_fabric`` cycles for the acknowledge. At the
+stated periods HREADYOUT stays low for at most 16 ``clk_fabric`` cycles. An
+ERROR response takes two cycles, with HREADYOUT low in the first, as AHB-Lite
 requires.
