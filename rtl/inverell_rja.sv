@@ -52,6 +52,7 @@ module inverell_rja
   /* verilator lint_off SYNCASYNCNET */
   logic core_hold_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic core_port_hold_n;
   logic core_both_rst_n;
   logic core_usable;
   logic core_clear;
@@ -145,6 +146,7 @@ module inverell_rja
     .core_rst_n        (core_rst_n),
     .core_edge_rst_n   (core_edge_rst_n),
     .core_hold_n       (core_hold_n),
+    .core_port_hold_n  (core_port_hold_n),
     .core_both_rst_n   (core_both_rst_n),
     .core_usable       (core_usable),
     .core_clear        (core_clear),
@@ -259,7 +261,7 @@ module inverell_rja
 
   rja_host_port u_host_port (
     .clk        (clk_core),
-    .hold_n     (core_hold_n),
+    .hold_n     (core_port_hold_n),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .req        (req),

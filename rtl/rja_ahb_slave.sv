@@ -67,6 +67,7 @@ module rja_ahb_slave
   logic        to_error;
   logic        to_core;
   logic [31:0] read_value;
+  logic        overflow_shown;
 
   // Transfer in its data phase
   logic [11:0] core_addr;
@@ -121,11 +122,15 @@ module rja_ahb_slave
     end
   end
 
+  // A read right behind a clearing write sees the clear of that write's
+  // data phase. No set can fall in that cycle, since a set needs a beat.
+  assign overflow_shown = overflow & ~overflow_clear;
+
   always_comb begin
     if (win_table) begin
       read_value = rbuf;
     end else if (reg_stat) begin
-      read_value = {15'd0, in_reset, 7'd0, overflow, 1'b0, in_reset ? 7'd0 : free_bursts};
+      read_value = {15'd0, in_reset, 7'd0, overflow_shown, 1'b0, in_reset ? 7'd0 : free_bursts};
     end else begin
       read_value = RJA_ID;
     end

@@ -14,6 +14,7 @@ module rja_reset_control (
   output logic core_rst_n,
   output logic core_edge_rst_n,
   output logic core_hold_n,
+  output logic core_port_hold_n,
   output logic core_both_rst_n,
   output logic core_usable,
   output logic core_clear,
@@ -25,7 +26,7 @@ module rja_reset_control (
   output logic fabric_clear
 );
 
-  // Clears the bank ports and also feeds the hold register
+  // Clears the bank ports and the host port, and feeds the both-resets register
   /* verilator lint_off SYNCASYNCNET */
   logic       core_pin_n;
   /* verilator lint_on SYNCASYNCNET */
@@ -38,6 +39,7 @@ module rja_reset_control (
   logic       core_live;
   logic       core_open;
   logic       core_busy;
+  logic       core_port_open;
   logic [1:0] core_settle;
   logic       clear_ack;
   logic       request_sync;
@@ -151,6 +153,19 @@ module rja_reset_control (
 
   assign core_hold_n = scan_mode ? (rst_core_n & rst_fabric_n) : core_open;
 
+  // Hold of the host port, whose request reaches the table banks' pins.
+  // The compute reset clears core_open between edges, so the port takes
+  // the hold through a synchronizer, and the compute reset through the
+  // edge-asserted copy alone.
+  rja_sync2 u_port_sync (
+    .clk   (clk_core),
+    .rst_n (core_pin_n),
+    .d     (core_open),
+    .q     (core_port_open)
+  );
+
+  assign core_port_hold_n = scan_mode ? (rst_core_n & rst_fabric_n) : core_port_open;
+
   always_ff @(posedge clk_core or negedge core_hold_n) begin
     if (!core_hold_n) begin
       core_settle <= '0;
@@ -218,6 +233,7 @@ module rja_reset_control (
     end
   end
 
-  assign fabric_usable = fabric_settle[2];
+  // The synchronized flag refuses access one edge ahead of fabric_open
+  assign fabric_usable = fabric_settle[2] & want_sync_n;
 
 endmodule
