@@ -111,11 +111,18 @@ The findings are listed in the following table.
        the AHB response logic can go metastable.
      - high
      - The copy of each reset in the other domain asserts and releases
-       synchronously, and memory control pins come from registers that a
-       reset clears only at a clock edge of their own domain (interface
-       section 6.1).
+       synchronously. The table banks' control and address pins come from
+       registers that the compute reset clears only at a clock edge, and
+       every input of those registers changes at clock edges alone: the
+       host port takes the compute reset through the edge-asserted copy and
+       its hold through a two-stage synchronizer (interface section 6.1).
+       The FIFO macros' read enable falls at the assertion, which the clear
+       makes harmless.
      - Runs ``reset_fabric`` and ``reset_core`` (table contents checked
-       after resets during table writes); sign-off crossing check
+       after resets during table writes); ``make check-repair-table-reset``
+       (white-box: the bank-port registers' inputs change only at
+       ``clk_core`` edges while the compute reset is asserted at sub-cycle
+       offsets before a host write's granting edge); sign-off crossing check
    * - 13
      - A compute reset between the two beats of an entry lets the high beat
        commit an entry with an old low half.

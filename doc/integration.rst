@@ -490,7 +490,8 @@ after a compute reset, bit 16 rises 2 to 3 ``clk_fabric`` edges after the
 fabric side can see it, and beats taken before then are emptied with the
 FIFO. Accesses to ``ID`` and ``FIFO_STAT`` are answered in the first cycle
 after the release. ``rst_core_n`` must span 4 rising edges of ``clk_core`` in
-addition to the 5 ``clk_fabric`` cycles, so that the bank ports take it.
+addition to the 5 ``clk_fabric`` cycles, so that the bank ports and the
+host port take it.
 
 6 Scan
 ------

@@ -324,9 +324,12 @@ reset leaves. The camera registers and the tables have no reset and hold
 unknown values after power-up until the host writes them.
 
 A table write that reached the compute side before the reset or the clear is
-performed completely or not at all, and no other table word changes. Memory
-control pins are driven from registers that a reset clears only at a clock
-edge of their own domain.
+performed completely or not at all, and no other table word changes. The
+table banks' control and address pins are driven from registers that a reset
+clears only at a clock edge of their own domain, and whose inputs change only
+at clock edges. The read enable of the FIFO macros falls when the compute
+reset is asserted, between edges, which is harmless because the clear then
+empties the FIFO.
 
 6.2 Clear sequence
 ~~~~~~~~~~~~~~~~~~
@@ -347,10 +350,11 @@ empties the FIFO once that clock runs.
    space and accepts no FIFO beat.
 2. The compute side, out of reset, takes the request. From the first edge at
    which it sees the request (or its own flag) it holds its synchronizer of
-   the write pointer, offers no entry to the dispatcher and holds the
-   register and table port idle, which cancels the compute half of any
-   access in progress. It then clears its read pointer and the Gray copy of
-   it, clears its flag and raises the acknowledge.
+   the write pointer and offers no entry to the dispatcher. It then clears
+   its read pointer and the Gray copy of it, clears its flag and raises the
+   acknowledge. From the second edge after the first it holds the register
+   and table port idle, which cancels the compute half of any access still
+   in progress.
 3. The fabric side, on the acknowledge, clears its write pointer and the Gray
    copy, the free count and the held flag, and drops the request.
 4. The compute side drops the acknowledge. It releases its synchronizer and
@@ -444,8 +448,8 @@ normally. While either clock is slow or stopped, the sequence waits for it.
 
 Each reset must stay asserted for at least 5 cycles of ``clk_fabric``
 (100 ns). ``rst_core_n`` must in addition span at least 4 rising edges of
-``clk_core``, because the bank ports take the compute reset at a clock edge
-of their own. Neither reset needs the other domain's clock to run.
+``clk_core``, because the bank ports and the register and table port take the
+compute reset at a clock edge of their own. Neither reset needs the other domain's clock to run.
 
 7 Requests that meet
 --------------------
