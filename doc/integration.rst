@@ -13,7 +13,7 @@ figure below comes from the run named in section 9.
 1 Views
 -------
 
-``make signoff`` builds every view of release 1.3 from a clean checkout of
+``make signoff`` builds every view of release 1.3.1 from a clean checkout of
 this repository into ``build/flow/handoff`` (``make handoff`` alone builds
 them). None of them is kept in the repository. ``MANIFEST.csv`` in that folder lists each file with
 its size, SHA-256 and the commit that it was built from. The views are
@@ -67,18 +67,18 @@ constraints in their setup and hold tables but not in their delay arcs,
 which the chip derates as it does any cell. The block's figure of a port is
 its worst over every path group, so that a port whose paths end at reset
 pins and at data pins is held to the worse of both. ``rst_core_n`` has no
-clocked budget and is not compared. The largest differences of run 41,
+clocked budget and is not compared. The largest differences of run 45,
 view less block, are listed in the following table; every figure is within
-its tolerance. The largest clock-to-output difference, 8.3 ps
-(``scan_out[6]``, slow), is small because every output has a buffer of its
+its tolerance. The largest clock-to-output difference, 8.8 ps
+(``scan_out[5]``, slow), is small because every output has a buffer of its
 own beside its pin.
 
 ======  ===============  ===============  ===================  ===================
 Corner  Setup            Hold             Clock-to-out, late   Clock-to-out, early
 ======  ===============  ===============  ===================  ===================
-slow    +4.4 ps          +0.2 ps          -6.1 ps              -8.3 ps
-typ     +4.2 ps          +0.3 ps          -3.6 ps              -4.6 ps
-fast    +2.2 ps          +0.3 ps          -2.7 ps              -3.1 ps
+slow    -0.3 ps          +0.4 ps          -5.2 ps              -8.8 ps
+typ     +1.4 ps          +0.5 ps          -4.3 ps              -5.0 ps
+fast    +2.3 ps          +0.4 ps          -3.6 ps              -3.2 ps
 ======  ===============  ===============  ===================  ===================
 
 1.1 Erratum: the views of release 1.0
@@ -286,6 +286,80 @@ insertion of ``clk_core`` is up to 0.13 ns later at the slow corner.
 against the AHB ports and the result link must be done again with the 1.3
 views.
 
+1.4 View changes from release 1.3 to release 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3.1 repairs three defects of release 1.3 at the fabric side and
+the compute reset (Inverell-RJA Runs, release 1.3.1). A ``FIFO_STAT`` read
+right behind a write of 1 to bit 8 now returns the bit cleared, the fabric
+side refuses FIFO beats from the third ``clk_fabric`` edge after a compute
+reset, and the host port takes the compute reset at a clock edge, so that
+no input of the table banks' port registers changes between edges. The
+ports and registers are unchanged.
+
+Its views come from a new layout (run 44) of the repaired RTL, so every
+figure moved. A chip timed with the 1.3 views must be timed again with the
+1.3.1 views. The largest change of each figure, new less old, is listed in
+the following tables, which ``scripts/view_changes.py`` printed (at an
+input and clock slew of 0.0966 ns and an output load of 15 fF) against the
+views of a rebuild of release 1.3 from its commit bf0f757, whose flow gave
+run 40's final slack and area. "Moved" counts the figures that changed
+by more than 10 ps. The first table covers every pin; the second leaves out
+the AHB pins.
+
+======  ========================  ========  ========  ====================================  ========  ========  =========
+Corner  Figure                    Figures   Moved     Largest change at                     1.3 ns    1.3.1 ns  Change
+======  ========================  ========  ========  ====================================  ========  ========  =========
+slow    input setup               68        64        ``ahb_hwdata[8]`` (clk_fabric)        0.452     1.703     +1251 ps
+slow    input hold                66        63        ``scan_in[0]`` (clk_fabric)           -0.411    -1.442    -1031 ps
+slow    clock-to-output, late     236       228       ``res_data[134]`` (clk_core)          4.261     3.252     -1009 ps
+slow    clock-to-output, early    236       231       ``res_data[134]`` (clk_core)          3.995     3.125     -870 ps
+slow    clock insertion, late     2         2         ``clk_core``                          2.298     2.175     -123 ps
+slow    clock insertion, early    2         1         ``clk_core``                          2.020     1.862     -157 ps
+typ     input setup               68        63        ``scan_in[1]`` (clk_core)             -0.791    -0.069    +722 ps
+typ     input hold                66        60        ``scan_in[1]`` (clk_core)             1.052     0.465     -587 ps
+typ     clock-to-output, late     236       215       ``res_data[134]`` (clk_core)          2.625     2.046     -578 ps
+typ     clock-to-output, early    236       221       ``res_data[134]`` (clk_core)          2.439     1.968     -471 ps
+typ     clock insertion, late     2         2         ``clk_core``                          1.475     1.397     -78 ps
+typ     clock insertion, early    2         1         ``clk_core``                          1.312     1.211     -101 ps
+fast    input setup               68        61        ``scan_in[1]`` (clk_core)             -0.585    -0.152    +433 ps
+fast    input hold                66        53        ``scan_in[1]`` (clk_core)             0.757     0.391     -365 ps
+fast    clock-to-output, late     236       214       ``res_data[134]`` (clk_core)          1.691     1.358     -333 ps
+fast    clock-to-output, early    236       214       ``res_data[134]`` (clk_core)          1.595     1.311     -283 ps
+fast    clock insertion, late     2         2         ``clk_core``                          1.009     0.952     -57 ps
+fast    clock insertion, early    2         1         ``clk_core``                          0.902     0.828     -74 ps
+======  ========================  ========  ========  ====================================  ========  ========  =========
+
+======  ========================  ========  ========  ====================================  ========  ========  =========
+Corner  Figure                    Figures   Moved     Largest change at                     1.3 ns    1.3.1 ns  Change
+======  ========================  ========  ========  ====================================  ========  ========  =========
+slow    input setup               15        15        ``scan_in[1]`` (clk_core)             -1.127    0.070     +1197 ps
+slow    input hold                13        13        ``scan_in[0]`` (clk_fabric)           -0.411    -1.442    -1031 ps
+slow    clock-to-output, late     202       195       ``res_data[134]`` (clk_core)          4.261     3.252     -1009 ps
+slow    clock-to-output, early    202       198       ``res_data[134]`` (clk_core)          3.995     3.125     -870 ps
+slow    clock insertion, late     2         2         ``clk_core``                          2.298     2.175     -123 ps
+slow    clock insertion, early    2         1         ``clk_core``                          2.020     1.862     -157 ps
+typ     input setup               15        15        ``scan_in[1]`` (clk_core)             -0.791    -0.069    +722 ps
+typ     input hold                13        13        ``scan_in[1]`` (clk_core)             1.052     0.465     -587 ps
+typ     clock-to-output, late     202       184       ``res_data[134]`` (clk_core)          2.625     2.046     -578 ps
+typ     clock-to-output, early    202       189       ``res_data[134]`` (clk_core)          2.439     1.968     -471 ps
+typ     clock insertion, late     2         2         ``clk_core``                          1.475     1.397     -78 ps
+typ     clock insertion, early    2         1         ``clk_core``                          1.312     1.211     -101 ps
+fast    input setup               15        15        ``scan_in[1]`` (clk_core)             -0.585    -0.152    +433 ps
+fast    input hold                13        13        ``scan_in[1]`` (clk_core)             0.757     0.391     -365 ps
+fast    clock-to-output, late     202       183       ``res_data[134]`` (clk_core)          1.691     1.358     -333 ps
+fast    clock-to-output, early    202       183       ``res_data[134]`` (clk_core)          1.595     1.311     -283 ps
+fast    clock insertion, late     2         2         ``clk_core``                          1.009     0.952     -57 ps
+fast    clock insertion, early    2         1         ``clk_core``                          0.902     0.828     -74 ps
+======  ========================  ========  ========  ====================================  ========  ========  =========
+
+The AHB inputs ask up to 1.25 ns more setup at the slow corner (within the
+10 ns input budget of a 20 ns cycle), and the result link's clock-to-output
+is up to 1.01 ns shorter (late) and 0.87 ns shorter (early). The insertion of
+``clk_core`` is up to 0.16 ns shorter at the slow corner. Chip-level timing
+against the AHB ports and the result link must be done again with the 1.3.1
+views.
+
 2 Outline and pins
 ------------------
 
@@ -335,26 +409,26 @@ wide at a pitch of 50.4 um across the whole height, which the chip grid must
 join from TopMetal2. The chip grid must cross every strap of each net with
 at least two TopMetal2 straps, at a quarter and at three quarters of the
 block height (near y = 245 um and y = 734 um), with vias at every crossing.
-Run 41 measured the block's static drop with exactly these
+Run 45 measured the block's static drop with exactly these
 crossings as ideal feed points (150 on ``VDD`` and 152 on ``VSS``). The
 figures are listed in the following table; the power figures rest on the
-typical corner alone and are estimates (Inverell-RJA Runs, power of release
-1.3).
+typical corner alone and are estimates (Inverell-RJA Runs, release 1.3.1,
+and power of release 1.3).
 
 =========================================  =============  ==========================
 Item                                       Value          Run
 =========================================  =============  ==========================
-Power, typical corner, workload test       34.7 mW        sign-off
-of which clock network                     8.6 mW         sign-off
-of which registers                         17.6 mW        sign-off
-of which combinational logic               7.6 mW         sign-off
+Power, typical corner, workload test       34.2 mW        sign-off
+of which clock network                     8.1 mW         sign-off
+of which registers                         17.5 mW        sign-off
+of which combinational logic               7.7 mW         sign-off
 of which SRAM macros                       0.9 mW         sign-off
-Power, compute phase of the workload       82.4 mW        ``make power-workload-busy``
-Power, idle, both clocks running           13.4 mW        ``make power-idle``
-of which clock network                     5.7 mW         ``make power-idle``
+Power, compute phase of the workload       81.6 mW        ``make power-workload-busy``
+Power, idle, both clocks running           13.0 mW        ``make power-idle``
+of which clock network                     5.3 mW         ``make power-idle``
 of which registers                         6.6 mW         ``make power-idle``
-of which combinational logic               1.1 mW         ``make power-idle``
-Static drop, worst rail                    0.038%         sign-off
+of which combinational logic               1.2 mW         ``make power-idle``
+Static drop, worst rail                    0.035%         sign-off
 =========================================  =============  ==========================
 
 The workload test loads the cameras and both tables for about two thirds of
@@ -380,17 +454,17 @@ the two lanes and the centre column (Inverell-RJA Specification, section
 routed layout with the parasitics of each corner and nominal delays, are
 listed in the following table (``make check-clocks``). The targets of the
 specification's section 8.1 are met. Sign-off gives a mean insertion of
-2.262 ns and a spread of 0.223 ns at the slow corner, and a skew of
-0.084 ns among the port registers, in agreement with the table. The timing views include the insertion
+2.167 ns and a spread of 0.263 ns at the slow corner, and a skew of
+0.077 ns among the port registers, in agreement with the table. The timing views include the insertion
 delay.
 
 ==============  ======  ===================  ===================  =============
 Clock           Corner  Insertion, mean      Insertion, range     Skew
 ==============  ======  ===================  ===================  =============
-``clk_core``    slow    2.268 ns             2.146 to 2.371 ns    0.225 ns
-``clk_core``    fast    0.974 ns             0.916 to 1.009 ns    0.093 ns
-``clk_fabric``  slow    1.145 ns             1.135 to 1.159 ns    0.024 ns
-``clk_fabric``  fast    0.477 ns             0.469 to 0.487 ns    0.018 ns
+``clk_core``    slow    2.176 ns             2.029 to 2.296 ns    0.267 ns
+``clk_core``    fast    0.921 ns             0.858 to 0.966 ns    0.108 ns
+``clk_fabric``  slow    1.161 ns             1.143 to 1.182 ns    0.039 ns
+``clk_fabric``  fast    0.485 ns             0.477 to 0.499 ns    0.022 ns
 ==============  ======  ===================  ===================  =============
 
 The block's port budgets are counted from the mean arrival of its own clock
@@ -407,25 +481,25 @@ Result link           ``clk_core``     3.0 ns
 ====================  ===============  =============================
 
 The constraints assume a driver of the strength of ``sg13g2_buf_4`` on every
-input and 15 fF on every output. The worst slack of run 41 over
+input and 15 fF on every output. The worst slack of run 45 over
 all path groups is listed in the following table. The worst setup slack in
-func at the slow corner is that of ``clk_core``, +0.465 ns, and that of
-``clk_fabric`` +3.312 ns; the recovery checks read +4.224 ns and the
-removal checks +0.695 ns (+0.240 ns at the fast corner). The SRAM data,
+func at the slow corner is that of ``clk_core``, +0.510 ns, and that of
+``clk_fabric`` +2.241 ns; the recovery checks read +3.813 ns and the
+removal checks +0.818 ns (+0.282 ns at the fast corner). The SRAM data,
 address and enable pins get hold margin of their own in the repair, and
-sign-off's worst hold path at the fast corner, +0.097 ns, runs from
-``scan_in[1]`` to the first flop of its chain; no SRAM pin is among the
-worst hold paths, which reach +0.133 ns.
+sign-off's worst hold path at the fast corner, +0.114 ns, runs from a
+multiplier's partial product to a scan data pin of lane 0's sequencer; no
+SRAM pin is among the five worst hold paths of any group.
 
 =====  ======  ============  ============
 Mode   Corner  Setup         Hold
 =====  ======  ============  ============
-func   slow    +0.465 ns     +0.375 ns
-func   typ     +2.601 ns     +0.218 ns
-func   fast    +3.240 ns     +0.097 ns
-shift  slow    +5.442 ns     +0.375 ns
-shift  typ     +6.293 ns     +0.218 ns
-shift  fast    +6.778 ns     +0.097 ns
+func   slow    +0.510 ns     +0.366 ns
+func   typ     +2.555 ns     +0.206 ns
+func   fast    +3.193 ns     +0.114 ns
+shift  slow    +5.612 ns     +0.366 ns
+shift  typ     +6.383 ns     +0.206 ns
+shift  fast    +6.829 ns     +0.114 ns
 =====  ======  ============  ============
 
 5 Resets and start-up
@@ -450,7 +524,7 @@ stage of least delay per micron of 1,400 um (0.238 ns per mm, far-end slew
 its 97 loads in the fabric logic (89 reset pins) through six repeaters, its
 pin's buffer, the chain and a tree of three levels; ``rst_core_n`` crosses
 1.8 mm to its synchronizers through six, of which two are repair buffers on
-the wire from its pin's buffer to the chain. In release 1.3 no reset pin
+the wire from its pin's buffer to the chain. In release 1.3.1 no reset pin
 sits behind more than 6 repeaters (the flow's guard allows 12), and
 ``scan_mode``, which selects the reset pins' source, gets the same chain of
 three ``sg13g2_buf_16`` behind its pin's buffer. The views include their
@@ -475,7 +549,7 @@ the fast corner); run 21's gave 4.382 and -2.300 ns. Those of release 1.2
 the fast corner), equal to the block's within 0.1 ps, since the pin now
 also raises the clear request and reaches the new reset pins of the clear
 sequence. Those of release 1.3 (run 41) give a setup of 0.574 ns at the
-slow corner.
+slow corner, and those of release 1.3.1 (run 45) a setup of 0.681 ns.
 
 A reset of one domain empties the FIFO through the clear sequence of the
 interface document (section 6.2), which waits for both clocks and never ends
@@ -507,7 +581,7 @@ Chain  Clock            Flops
 1      ``clk_core``     1,897
 2      ``clk_core``     1,897
 3      ``clk_core``     1,897
-4      ``clk_core``     1,896
+4      ``clk_core``     1,898
 5      ``clk_core``     1,897
 6      ``clk_core``     1,897
 7      ``clk_core``     1,897
@@ -558,16 +632,19 @@ The following limits of the layout concern the chip.
   before then are emptied with the FIFO (section 5).
 - Sign-off's DRC ran without the kit's extra rules, which take about two
   hours at this size. They run apart on the release GDS (Inverell-RJA Runs,
-  release 1.3, section 7), and density is not checked (section 7).
+  release 1.3.1, section 5), and density is not checked (section 7).
 - The port budgets of the hand-off SDC name clock pins inside the block,
   which a chip-level SDC must keep or replace by its own latency figures.
-- The views of releases 1.0 to 1.2 are superseded (sections 1.1 to 1.3).
+- The views of releases 1.0 to 1.3 are superseded (sections 1.1 to 1.4).
 
 9 Run
 -----
 
-The figures of this document come from the layout of release 1.3, run 41
-(the layout of commit 06f48f1, byte-identical to run 40's), its whole
-sign-off and the project's checks on it, and its power runs (Inverell-RJA
-Runs, release 1.3). The densities of section 7 come from run 8, and the pin
-loads of section 2 from release 1.1's layout; neither was measured again.
+The figures of this document come from the layout of release 1.3.1, run
+45 (the layout of run 44), its whole sign-off and the project's checks on
+it, and its power runs (Inverell-RJA Runs, release 1.3.1). The reset pin
+and repeater counts along the reset wires of section 5 come from release
+1.3's layout and were not counted again, except the deepest repeater
+count, which the flow's guard reads in every run. The densities of section
+7 come from run 8, and the pin loads of section 2 from release 1.1's
+layout; neither was measured again.

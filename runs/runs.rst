@@ -11,7 +11,7 @@ area of the final database. Runs 26 to 38 are the ECO of release 1.2, which
 changes only the fabric logic and the reset control, so their figures on
 ``clk_core`` are release 1.1's; ``release_1_2.rst`` gives those of
 ``clk_fabric``. Runs 39 to 43 are release 1.3, a new layout of the merged
-RTL.
+RTL, and runs 44 onward release 1.3.1, a new layout of the repaired RTL.
 
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
 Run    Record                      M   Stage         Setup ns   TNS ns     Hold ns   Overflow  DRC  Area um2
@@ -117,4 +117,10 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        (clean clone of 3bfb62c)
 43     ``release_1_3.rst``         4   DRC, extra    n/a        n/a        n/a       n/a       0    2,085,076
        (release 1.3 GDS)
+44     ``release_1_3_1.rst``       4   GDS, flow     +0.753     0          +0.114    7 tracks  n/a  2,088,359
+       (repaired RTL)              4   sign-off      +0.510     0          +0.114    n/a       0    2,088,359
+       (sign-off failed on
+       its record)
+45     ``release_1_3_1.rst``       4   sign-off      +0.510     0          +0.114    n/a       0    2,088,359
+       (same DEF, record)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
