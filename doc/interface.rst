@@ -420,9 +420,9 @@ fabric side sees a clear wanted until it accepts beats again (step 5), and
 from the first edge after the release of ``rst_fabric_n``. While it is 1,
 every access that needs the compute side or the FIFO (registers on the
 compute side, both tables and FIFO writes) is answered with a two-cycle
-ERROR response and has no effect, and the free space in ``FIFO_STAT`` reads 0. A register or
-table access already waiting on the handshake when a compute reset is seen
-ends with ERROR the same way. Fabric-side registers (``ID`` and
+ERROR response and has no effect, and the free space in ``FIFO_STAT``
+reads 0. A register or table access already waiting on the handshake when a
+compute reset is seen ends with ERROR the same way. Fabric-side registers (``ID`` and
 ``FIFO_STAT``) answer normally, from the first cycle after the release. A
 host that waits for bit 16 to read 0 before it writes the FIFO or reaches
 the compute side gets no ERROR from a reset of the fabric side.

@@ -211,7 +211,48 @@ it from the design; it was not proved equivalent.
 5 Verdicts
 ----------
 
-The whole sign-off in the working checkout is run 45 (section 3). The
-verdicts of a clean clone of the release commit, of ``--release``, of the
-kit's extra DRC rules on the release GDS and of CI follow it in this
-section.
+Run 45, the whole sign-off in the working checkout, gave SIGNOFF PASS with
+the record renewed (section 3). The release commit 255d6af was then cloned
+with ``build/`` empty and the locked copy beside it (run 46), and its
+``make signoff`` (8 threads) rebuilt the layout: the final DEF is
+byte-identical to run 44's, and the GDS equal to it by ``strmcmp``. Its
+sign-off gave::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 128 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS inverell_rja: 31 passed; not applicable: frozen, rebuilt, levels
+
+and ``make check`` then ran to its end with every own check passing (among
+them the three repair cases, the clear lemmas 7 of 7 and 30 of 30 twice,
+the reach cases, the FIFO offers, the clock gating's 12 runs, idle power
+12.994 mW and a worst coupling peak of 0.295 of the supply) and every bad
+case failing as expected (34 such lines, the three planted old forms of
+``make check-repair-case`` among them). The log holds no failed target, and
+the whole ``make signoff`` took 42 minutes. The hand-off folder holds its
+manifest with commit 255d6af.
+
+``signoff run signoff/inverell_rja.toml --release`` in the same clone gave
+SIGNOFF PASS (31 passed; not applicable: frozen, rebuilt, levels) in 19
+minutes, with faults 8 of 8 and record 18 of 18; the project's own pending
+row (the undecided proof of the clear) stays.
+
+The kit's extra DRC rules ran on the release GDS (run 47: a copy of the
+configuration with ``extra_rules = true``, the DRC check alone, on the GDS
+of run 44, equal to the clean clone's by ``strmcmp``) to completion::
+
+    PASS  drc          3 of 3 items passed, 4320 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+Every group ended with no marker: front end (41 categories), back end
+(540), wells (9) and the six extra groups (179, 1, 1, 1, 2 and 88
+categories). The memories are the kit's black boxes, and density was not
+checked.
+
+``.ci/run`` on a clean clone of the release commit with an empty home
+folder passed in 315 s, beside the clean clone's ``make check``: the lock,
+design, bench, coverage and mutant checks, the flow through placement with
+its constraint and floorplan checks, the equivalence of the placed netlist
+with the RTL and the early sign-off.

@@ -123,4 +123,8 @@ Run    Record                      M   Stage         Setup ns   TNS ns     Hold 
        its record)
 45     ``release_1_3_1.rst``       4   sign-off      +0.510     0          +0.114    n/a       0    2,088,359
        (same DEF, record)
+46     ``release_1_3_1.rst``       4   sign-off      +0.510     0          +0.114    n/a       0    2,088,359
+       (clean clone of 255d6af)
+47     ``release_1_3_1.rst``       4   DRC, extra    n/a        n/a        n/a       n/a       0    2,088,359
+       (release 1.3.1 GDS)
 =====  ==========================  ==  ============  =========  =========  ========  ========  ===  ============
